@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
+# the clock tree, routing and finishing run on eight threads
+ROUTE_CORES := 8
 
 .PHONY: FORCE
 FORCE:
@@ -10,7 +12,7 @@ FORCE:
 # its input files, its section of the configuration and the settings on the command
 # line, and the digest file is rewritten only when that differs.
 digest = $(shell cat $(sort $(wildcard $(1))) /dev/null | sha256sum | cut -c1-32)
-CONFIG_SECTIONS := synthesis|timing corners|floorplan|timing repair|placement
+CONFIG_SECTIONS := synthesis|timing corners|floorplan|timing repair|placement|clock tree|routing|finishing
 config_header = $(shell awk '/^# ($(CONFIG_SECTIONS))$$/ {exit} 1' $(1) | sha256sum | cut -c1-32)
 config_section = $(shell awk '/^# ($(CONFIG_SECTIONS))$$/ {on = ($$0 == "# $(2)")} on' $(1) | sha256sum | cut -c1-32)
 
@@ -34,6 +36,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE
   WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   $(if $(SLICE_RTL),VERILOG_FILES='$(abspath $(SLICE_RTL))')
 SLICE_SETTINGS := $(NUM_CORES) $(SLICE_DONT_USE) $(SLICE_RTL)
+SLICE_ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(SLICE_ORFS))
 
 SLICE_SYNTH_DIGEST := $(call digest,$(if $(SLICE_RTL),$(SLICE_RTL),rtl/slice/*.v rtl/lib/*.v) \
   flow/dmm_slice/dmm_slice.sdc constraints/dmm_slice.func.sdc flow/common/drop_assertions.tcl) \
@@ -46,6 +49,11 @@ SLICE_MACRO_DIGEST := $(call digest,flow/dmm_slice/macros.tcl)
 SLICE_PDN_DIGEST := $(call digest,flow/dmm_slice/pdn.tcl)
 SLICE_PLACE_DIGEST := $(call digest,flow/common/scan_stitch.tcl) \
   $(call config_section,$(SLICE_CONFIG),placement)
+SLICE_CTS_DIGEST := $(call digest,flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl) \
+  $(call config_section,$(SLICE_CONFIG),clock tree) $(ROUTE_CORES)
+SLICE_GRT_DIGEST := $(call config_section,$(SLICE_CONFIG),routing)
+SLICE_ROUTE_DIGEST := $(SLICE_GRT_DIGEST)
+SLICE_FINAL_DIGEST := $(call config_section,$(SLICE_CONFIG),finishing)
 
 $(eval $(call stage_rule,$(SLICE_WORK)/synth,$(SLICE_SYNTH_DIGEST),,\
   $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth))
@@ -57,11 +65,24 @@ $(eval $(call stage_rule,$(SLICE_WORK)/pdn,$(SLICE_PDN_DIGEST),$(SLICE_WORK)/mac
   $(SLICE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage_rule,$(SLICE_WORK)/place,$(SLICE_PLACE_DIGEST),$(SLICE_WORK)/pdn.done,\
   $(SLICE_ORFS) do-place))
+$(eval $(call stage_rule,$(SLICE_WORK)/cts,$(SLICE_CTS_DIGEST),$(SLICE_WORK)/place.done,\
+  $(SLICE_ORFS_ROUTE) do-cts))
+$(eval $(call stage_rule,$(SLICE_WORK)/grt,$(SLICE_GRT_DIGEST),$(SLICE_WORK)/cts.done,\
+  $(SLICE_ORFS_ROUTE) do-5_1_grt))
+$(eval $(call stage_rule,$(SLICE_WORK)/route,$(SLICE_ROUTE_DIGEST),$(SLICE_WORK)/grt.done,\
+  $(SLICE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage_rule,$(SLICE_WORK)/final,$(SLICE_FINAL_DIGEST),$(SLICE_WORK)/route.done,\
+  $(SLICE_ORFS_ROUTE) do-finish do-gds))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-check-bad slice-timing slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
+.PHONY: slice-check slice-check-bad slice-timing slice-image
 slice-synth: $(SLICE_WORK)/synth.done
 slice-floorplan: $(SLICE_WORK)/pdn.done
 slice-place: $(SLICE_WORK)/place.done
+slice-cts: $(SLICE_WORK)/cts.done
+slice-grt: $(SLICE_WORK)/grt.done
+slice-route: $(SLICE_WORK)/route.done
+slice-final: $(SLICE_WORK)/final.done
 
 slice-check: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -100,3 +121,62 @@ ci:
 
 xcheck:
 	scripts/xcheck.sh
+
+# whole sign-off runs; the top's levels check reads the slice's report
+SIGNOFF_CORES := 8
+.PHONY: slice-signoff top-signoff
+slice-signoff:
+	signoff run signoff/dmm_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dmm_slice
+
+top-signoff:
+	signoff run signoff/kiamara_dmm.toml -j $(SIGNOFF_CORES) --record --out build/signoff/kiamara_dmm
+
+# scan shift through every chain of the gate-level netlists
+SCAN_SLICE_NETLIST ?= $(SLICE_WORK)/results/asap7/dmm_slice/base/6_final.v
+SCAN_TOP_NETLIST ?= $(CURDIR)/build/kiamara_dmm/results/asap7/kiamara_dmm/base/6_final.v
+.PHONY: scan-shift-slice scan-shift-top scan-shift-bad
+
+scan-shift-slice:
+	scripts/scan_shift.sh slice $(SCAN_SLICE_NETLIST)
+
+scan-shift-top:
+	scripts/scan_shift.sh top $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
+
+# the shift check must fail on a slice with one flop cut off scan_en
+scan-shift-bad:
+	@mkdir -p build/scan_shift
+	! scripts/scan_shift.sh --patch tests/cases/scan_shift_stuck_enable.sed slice $(SCAN_SLICE_NETLIST) \
+	  > build/scan_shift/bad.log 2>&1
+	@grep -q '^patch: .* changed 1 lines' build/scan_shift/bad.log
+	@grep 'FAIL (' build/scan_shift/bad.log
+	@test `grep -c 'FAIL (' build/scan_shift/bad.log` -eq 1
+
+# flat checks of the assembled design, in build/flat
+# FLAT_ARGS picks other inputs, for example --from orfs or --from place
+FLAT_ARGS ?=
+FLAT_REPORTS = $(foreach level,dmm_slice kiamara_dmm,$(if $(wildcard build/signoff/$(level)/report.json),--report build/signoff/$(level)/report.json))
+SLVT_TOP ?= build/signoff/kiamara_dmm/layout/final.v
+SLVT_SLICE ?= build/signoff/dmm_slice/layout/final.v
+
+.PHONY: flat-timing flat-clocks slvt-share flat-checks-bad
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_ARGS) $(FLAT_REPORTS)
+
+flat-clocks:
+	scripts/flat_timing.sh --clocks $(FLAT_ARGS)
+
+slvt-share:
+	scripts/slvt_share.py --top $(SLVT_TOP) --slice $(SLVT_SLICE)
+
+# each check must fail on its bad input
+flat-checks-bad:
+	mkdir -p build/flat
+	! scripts/flat_timing.sh $(FLAT_ARGS) --modes func --corners slow \
+	  --sdc func=tests/cases/flat_short_period.sdc --out build/flat/bad_period > build/flat/bad_period.log
+	grep '^FAIL setup func slow' build/flat/bad_period.log
+	! scripts/flat_timing.sh --clocks $(FLAT_ARGS) --corners slow \
+	  --extra tests/cases/clock_slice_latency.tcl --out build/flat/bad_latency > build/flat/bad_latency.log
+	grep -E '^FAIL.(insertion|skew)/clk/slow' build/flat/bad_latency.log
+	sed -f tests/cases/slvt_rvt_to_slvt.sed $(SLVT_SLICE) > build/flat/slvt_bad_slice.v
+	! scripts/slvt_share.py --top $(SLVT_TOP) --slice build/flat/slvt_bad_slice.v > build/flat/slvt_bad.log
+	grep '^FAIL slvt/count' build/flat/slvt_bad.log

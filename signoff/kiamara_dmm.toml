@@ -25,9 +25,9 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "dmm_slice"
-lef = "build/kiamara_dmm/slice/dmm_slice.lef"
+lef = "build/kiamara_dmm/slice_final/dmm_slice.lef"
 gds = "build/dmm_slice/results/asap7/dmm_slice/base/6_final.gds"
-lib = { slow = "build/kiamara_dmm/slice/dmm_slice_slow.lib", typical = "build/kiamara_dmm/slice/dmm_slice_typ.lib", fast = "build/kiamara_dmm/slice/dmm_slice_fast.lib" }
+lib = { slow = "build/kiamara_dmm/slice_final/dmm_slice_slow.lib", typical = "build/kiamara_dmm/slice_final/dmm_slice_typ.lib", fast = "build/kiamara_dmm/slice_final/dmm_slice_fast.lib" }
 report = "build/signoff/dmm_slice/report.json"
 
 [[inserted]]
