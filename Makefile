@@ -53,6 +53,7 @@ SLICE_CTS_DIGEST := $(call digest,flow/common/clock_tree_pre.tcl flow/common/clo
   $(call config_section,$(SLICE_CONFIG),clock tree) $(ROUTE_CORES)
 SLICE_GRT_DIGEST := $(call config_section,$(SLICE_CONFIG),routing)
 SLICE_ROUTE_DIGEST := $(SLICE_GRT_DIGEST)
+SLICE_ECO_DIGEST := $(call digest,flow/dmm_slice/eco.tcl)
 SLICE_FINAL_DIGEST := $(call config_section,$(SLICE_CONFIG),finishing)
 
 $(eval $(call stage_rule,$(SLICE_WORK)/synth,$(SLICE_SYNTH_DIGEST),,\
@@ -71,10 +72,14 @@ $(eval $(call stage_rule,$(SLICE_WORK)/grt,$(SLICE_GRT_DIGEST),$(SLICE_WORK)/cts
   $(SLICE_ORFS_ROUTE) do-5_1_grt))
 $(eval $(call stage_rule,$(SLICE_WORK)/route,$(SLICE_ROUTE_DIGEST),$(SLICE_WORK)/grt.done,\
   $(SLICE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage_rule,$(SLICE_WORK)/final,$(SLICE_FINAL_DIGEST),$(SLICE_WORK)/route.done,\
+# the last electrical misses are mended on the routed database
+$(eval $(call stage_rule,$(SLICE_WORK)/eco,$(SLICE_ECO_DIGEST),$(SLICE_WORK)/route.done,\
+  $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/dmm_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  cp $(SLICE_WORK)/results/asap7/dmm_slice/base/5_4_eco.odb $(SLICE_WORK)/results/asap7/dmm_slice/base/5_route.odb))
+$(eval $(call stage_rule,$(SLICE_WORK)/final,$(SLICE_FINAL_DIGEST),$(SLICE_WORK)/eco.done,\
   $(SLICE_ORFS_ROUTE) do-finish do-gds))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final
 .PHONY: slice-check slice-check-bad slice-timing slice-image
 slice-synth: $(SLICE_WORK)/synth.done
 slice-floorplan: $(SLICE_WORK)/pdn.done
@@ -82,6 +87,7 @@ slice-place: $(SLICE_WORK)/place.done
 slice-cts: $(SLICE_WORK)/cts.done
 slice-grt: $(SLICE_WORK)/grt.done
 slice-route: $(SLICE_WORK)/route.done
+slice-eco: $(SLICE_WORK)/eco.done
 slice-final: $(SLICE_WORK)/final.done
 
 slice-check: slice-place

@@ -811,14 +811,19 @@ Clock tree
 ----------
 
 ``clk`` enters at the centre of the south edge and ``s_axi_aclk`` beside it.
-The top's ``clk`` tree runs up the south arm to the centre of the band and
-branches to the four slice clock pins, which sit symmetrically at the inner
-corners, and to the top's own registers and macros. Flops and clock buffers
-are LVT. Of the 600 ps insertion limit, the slice's own tree is planned at
-about 300 ps and the top's at about 250 ps to a slice pin; the slice's figure
-is taken from its first clock tree run. The top's registers and macros are
-balanced to the slices' internal insertion, and ``clk_half`` gets its own small
-tree in the south arm, balanced to the mean arrival of ``clk``.
+Flops and clock buffers are LVT. The tree builder builds the top's register
+tree, with the clock gates and their registers, while the slice and SRAM clock
+pins are held off it. The four slice clock pins, which sit at the inner
+corners, are then driven by a branch of their own from one buffer at the centre
+of the die. The slices' registers see that branch's arrival plus the slice's
+own mean insertion, taken from its views (306 ps at SS after its tree, 290 ps
+routed), and delay buffers ahead of the branch or of the top's tree bring the
+two means within half a buffer. Each SRAM clock pin joins the register tree's
+leaf within 60 um whose arrival is nearest 30 ps before the registers' mean,
+since its inputs need 50 ps of hold. ``clk_half`` gets its own small tree in
+the south arm, delayed at its port to the mean arrival of ``clk``. Every flop
+and SRAM clock pin must see at most 600 ps of insertion on ``clk`` and 700 ps
+on ``clk_half``, with at most 100 ps of skew across the slices and the top.
 
 Test
 ----

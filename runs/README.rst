@@ -2,11 +2,10 @@ Kiamara-DMM runs
 ================
 
 Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps
-setup and 10 ps hold uncertainty, scan flops and clock gates in, and ideal
-clocks, since no clock tree has been built yet. Hold is at the fast corner with
-ideal clocks. No run has reached global routing, so there is no routing
-overflow or DRC count yet. Area is the standard-cell area after the stage,
-without the macros and slices.
+setup and 10 ps hold uncertainty, scan flops and clock gates in. Up to
+placement the clocks are ideal; from the clock tree on they are propagated.
+Hold is at the fast corner. Area is the standard-cell area after the stage,
+without the macros and slices. DRC is the detailed router's count.
 
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 run                    level   commit     stage            WNS (ps)    TNS (ps)    hold      overflow  DRC    area (um2)  record
@@ -21,6 +20,10 @@ top-place-2            top     50d743a    3_3_place_gp     -59.4       -1,604   
 top-place-2            top     50d743a    3_place          -69.7       -1,939      -13.4     --        --     9,021       top placement
 top-place-2            top     50d743a    3_6 repair       -0.6        -0.6        -0.2      --        --     --          top placement
 top-place-3            top     ba41f51    3_place          -12.4       -12.4       -8.1      --        --     --          top placement
+slice-route-1          slice   294e092    4_cts            +0.2        0           +15.0     --        --     --          slice clock tree and routing
+slice-route-1          slice   294e092    5_1_grt          +0.1        0           +15.0     0         --     --          slice clock tree and routing
+slice-route-1          slice   294e092    6_final          +5.0        0           +6.9      0         0      6,394       slice clock tree and routing
+top-place-4            top     294e092    3_place          -5.7        -8.4        -8.2      --        --     --          top clock tree
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -95,6 +98,128 @@ The path runs from the station's write record through the send and pop
 decisions into the consumer queue's input select. Top cells after synthesis
 fell from 54,305 to 49,576 instances.
 
+Slice clock tree and routing
+----------------------------
+
+``slice-route-1`` is the first run of the slice through its clock tree, routing
+and GDS (``make slice-final``, eight threads from the clock tree on). The tree
+is built from LVT BUFx12 with clock wires estimated on M5, and timing repair
+runs only once the tree is in, after the constraints are read again so that
+the port budgets follow the registers' mean arrival. Right after the tree the
+worst setup slack was -115 ps, almost all of it on the enables of the level
+buffer's clock gates, which sit near the root and so see the clock 200 ps
+before the registers that drive them. Repair closed setup and put in 3,305 hold
+buffers (7.9% of the area), nearly all on scan paths from one flop's QN to the
+next one's SI::
+
+  Clock clk
+   383.59 source latency u_position/u_vtx_credits/count[3]$_SDFF_PP1_/CLK ^
+  -157.85 target latency u_level_buffer/g_half[0].g_bank[0].u_bank/u_read_gate/u_icg/CLK ^
+
+Global routing had no overflow (M2 and M3 at 48% and 47%), and its parasitics
+took setup to -42.8 ps on 279 endpoints before repair and +0.1 ps after it,
+with 288 more hold buffers and no antenna violation. The detailed router took
+93 minutes and five iterations (15,299, 2,280, 1,527, 42 and 0 violations).
+The flow's final report with extracted parasitics gives +5.0 ps setup and no
+hold violation (worst +6.9 ps, at a bank's write port at the fast corner). The
+mean clock arrival at the slice's registers is 290 ps at SS and 178 ps at FF
+in the routed views, 16 ps less than in the views of the slice after its tree.
+The die stays 116.64 x 112.86 um, and cells take 8,267 um2 with the banks
+(65%). The flow's own drop analysis read 4.2% on VDD, fed from all of the M6
+pins at once. ``make scan-shift-slice`` on the routed netlist shifted through
+all four chains (1,461, 1,462, 1,461 and 1,462 flops, two of them inverting).
+
+.. image:: dmm_slice_route.png
+
+Top clock tree
+--------------
+
+``top-place-4`` is the top placed again from committed sources at 294e092, on
+views of the placed slice; it misses by 5.7 ps on two endpoints of the
+station's consumer data. Its clock tree (``top-cts-1``) reads views of the
+slice with its tree. Three trials came first.
+
+With the SRAM clock pins taken off the tree and the slices left on it, the tree
+builder put the four slice pins on one macro tree with the 329 clock gates,
+balanced that tree to the slices' 767 ps of internal insertion (views of the
+placed slice, with no tree), and added 1,656 delay buffers. With views of the
+slice after its tree it added 197, but the top's registers still spread from
+309 ps to 714 ps, with every register behind a gate late. Taking the slice pins
+off the tree too left the top's own registers between 391 and 491 ps at SS
+(median 454), and the hook then builds the slice branch: one BUFx12 at the
+centre of the die, where the four slice clock pins meet, and delay buffers
+ahead of it or ahead of the top's tree until the mean at the slices' registers
+(pin arrival plus the slice's measured 306 ps) is within half a buffer of the
+top's. One buffer ahead of the top's tree was enough::
+
+  clock tree: slice registers at 517.8 ps, top registers at 455.7 ps
+  clock tree: slice registers at 509.2 ps, top registers at 491.8 ps
+  clock tree: 1 delay buffers, slices -17.5 ps from the top's registers
+  clock tree: 17 delay buffers on clk_half, -8.6 ps ahead of clk
+
+``clk_half`` reaches its 384 registers in about 140 ps on its own, so 17
+buffers beside its port delay it to the core clock's mean. The SRAM clock pins
+join a leaf of the register tree within 60 um whose arrival is nearest 30 ps
+before the registers' mean (474 ps and 426 ps at SS for the two macros).
+
+Setup after the tree was -153 ps, on the enables of the station's row clock
+gates and on the SRAM chip enable, and repair closed it (+0.1 ps). Hold did not
+close: 18,310 endpoints were under the 15 ps margin, 19,872 hold buffers went
+in, and -61.8 ps is left at the write data of one SRAM. Most of the buffers
+serve the block-fill and request inputs, whose registers are clocked up to
+80 ps (FF) after the register nearest the mean, against which the inputs' zero
+minimum delay counts::
+
+  u_block_buffer/input_data[479]$_DFF_P_/D   required 410.60  arrival 279.69  -130.91 (FF, before repair)
+
+The default limit of a fifth of the cells in new buffers stopped the first try
+with RSZ-0060 at 11,760 buffers, so the hook allows half.
+
+Whole sign-off runs
+-------------------
+
+``slice-signoff-1`` is ``make slice-signoff`` on the layout of
+``slice-route-1`` (excerpt in ``dmm_slice_signoff.txt``). It ran under the old
+list of open items, which still had a row for every layout check, so each
+check that passed under such a row is reported as a failure that asks for the
+row to go. Read that way, the slice passed every check but two items of
+``electrical`` and one of ``structure``:
+
+=========================  ===============================================================
+item                       finding
+=========================  ===============================================================
+``slew/func/SS``           16 bank clock pins at up to 0.396 ns (limit 0.32), from ICGx1
+``port_buffers``           ``scan_out[0..3]`` driven straight by the chains' AND gates
+``unread_input``           ``xi_data[23:19]``, the producer's sequence field, never read
+=========================  ===============================================================
+
+The unread bits are now listed under ``[[allow]]`` with their reason, which
+``signoff run --only structure`` accepted. The other two are the work of
+``flow/dmm_slice/eco.tcl``, a scripted stage on the routed database: it upsizes
+the 16 gates to ICGx3 in place, puts a BUFx2 ahead of each ``scan_out`` and
+routes the touched nets again. Its first run cleared only the changed cells'
+nets and stopped in the router with DRT-1231 on a neighbour's pin
+(``u_position/_25800_/A``); the second clears every net within 3 um of a
+changed cell (3,814 nets). Its figures are:
+
+=====================  ==================  =================================
+figure                 slice-signoff-1      limit
+=====================  ==================  =================================
+setup, func, SS        +4.96 ps            0
+hold, worst (FF)       +9.6 ps             0
+clock latency, mean    327 ps (SS)         --
+clock skew             37.7 ps             --
+port skew              10.1 ps (SS)        44.5 ps
+IR drop                0.34% VDD, 0.43%    1.0%
+power (TT, workload)   28.1 mW             --
+DRC, router            0, 0                0
+=====================  ==================  =================================
+
+``top-signoff-0`` is the whole run of the top before its layout exists. Lock,
+design, bench, coverage, mutants and the throughput goal pass; every check
+that needs the final database or netlist is open under its row in
+``signoff/pending``.
+
 Checks seen failing on bad input
 --------------------------------
 
@@ -103,7 +228,16 @@ check                          bad input                                        
 =============================  ===============================================  ==========================================
 ``scripts/xcheck.sh``          ``tests/cases/xcheck_unreset_queue.patch``       XCHECK FAIL, ``req_ready`` unknown from cycle 46
 ``scripts/check_floorplan``    ``tests/cases/dmm_slice_bad_floorplan.tcl``      FAIL on utilization, orientation and pins
+``scripts/scan_shift.sh``      ``tests/cases/scan_shift_stuck_enable.sed``      FAIL on chain 0 of the routed slice, which shifts from D
+``scripts/flat_timing.sh``     ``tests/cases/flat_short_period.sdc``            FAIL, setup -428.6 ps (placed netlists, no parasitics)
+``scripts/clock_report.tcl``   ``tests/cases/clock_slice_latency.tcl``          FAIL, ``u_slice2`` insertion 989.4 ps (trial top tree)
+``scripts/slvt_share.py``      ``tests/cases/slvt_rvt_to_slvt.sed``             FAIL, 61.1% of the cells SLVT
 =============================  ===============================================  ==========================================
+
+The flat timing, clock report and SLVT runs used the placed top and the slice
+after its tree, with parasitics estimated from placement, because neither level
+had final views when the scripts were written. Their runs on the routed design
+are in the sections above where they were made.
 
 Not run yet
 -----------

@@ -111,3 +111,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["xi_data[19]", "xi_data[20]", "xi_data[21]", "xi_data[22]", "xi_data[23]"]
+reason = "the sequence field of a forwarded vertex is rebuilt by the station from its consumer entry and carried for the record layout only; the slice places forwarded vertices by position and level and never reads it"

@@ -14,8 +14,17 @@ The top level after detailed placement (run `top-place-2`, commit 50d743a): the
 four slices (blue) in their quadrants, the two block-buffer macros (green) in the
 north and south arms, and the top logic in the cross between them.
 
-The design is **not signed off**. Both levels are placed at the real clock; clock
-trees, routing, GDS and the full sign-off run have not been made yet.
+The design is **not signed off**. The slice is routed, with GDS, and its whole
+sign-off run (`slice-signoff-1`) passed every check but two electrical items,
+which a scripted ECO on the routed database addresses. The top has its clock
+tree and global routing; its detailed routing, GDS and whole run on a layout
+are still to come. `signoff/pending` lists every item that a whole run fails.
+
+![dmm_slice after routing](runs/dmm_slice_route.png)
+
+The routed slice (run `slice-route-1`, commit 294e092): the eight level-buffer
+banks along the south edge, the unpack and sequencer logic above them, and the
+M5 and M6 straps of the grid.
 
 ## Targets and measured results
 
@@ -25,20 +34,27 @@ made the figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | bench, ba41f51 |
-| bench runs on the RTL, both levels | all pass | 11 of 11 pass at both levels | signoff `--only bench`, ba41f51 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff `--only mutants`, 623c8b0 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff `--only mutants`, 623c8b0 |
-| line and branch coverage | 90% | passed at both levels | signoff `--only coverage`, 82693fd |
-| setup slack, func, slice | at least 0 | -1.3 ps after detailed placement, ideal clock | runs/README.rst `slice-place-2`, 5cc92df (slice RTL unchanged since) |
-| setup slack, func, top | at least 0 | -12.4 ps after detailed placement, ideal clock | runs/README.rst `top-place-3`, ba41f51 |
-| hold slack, both modes, SS and FF | at least 0 | not measured (no clock tree yet) | open |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | not measured (no clock tree yet) | open |
-| skew across partitions and top | 100 ps at most | not measured | open |
-| SLVT share of all cells | 25% at most | slice 16.3% after placement; top 0% | runs/README.rst `slice-place-2`, `top-place-3` |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | not measured | open |
+| throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
+| bench runs on the RTL, both levels | all pass | 11 of 11 at both levels | `slice-signoff-1`, `top-signoff-0`, 294e092 |
+| bench on the gate-level netlists | all pass | slice: synthesized and routed netlists pass from three random starts and all ones; top: no final netlist yet | `slice-signoff-1`, 294e092 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | passed (30 of 30, 20 of 20 at 623c8b0) | `top-signoff-0`, 294e092 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 93.3% and 100% | `slice-signoff-1`, 294e092 |
+| line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passed | `slice-signoff-1`, `top-signoff-0`, 294e092 |
+| setup slack, func, slice | at least 0 | +5.0 ps at SS, +322 ps at FF, extracted | `slice-signoff-1`, 294e092 |
+| hold slack, slice, both modes, SS and FF | at least 0 | +9.6 ps (FF), +15.8 ps (SS) | `slice-signoff-1`, 294e092 |
+| setup / hold slack, top | at least 0 | +0.1 ps / -61.8 ps after the clock tree, placement parasitics | runs/README.rst `top-cts-1`, 294e092 |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | slice registers 327 ps mean inside the slice; top registers 492 ps mean, slices' registers 509 ps mean (placement parasitics, slice views); `clk_half` 500 ps mean | `slice-signoff-1`, `top-cts-1` |
+| skew across partitions and top | 100 ps at most | slice 37.7 ps inside; flat figure in `runs/flat_clocks.txt` | `slice-signoff-1`, runs/README.rst |
+| SLVT share of all cells | 25% at most | slice 14.6% after its tree; top 0%; all cells 11.6% | runs/README.rst (flat checks) |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top not measured | `slice-signoff-1`, 294e092 |
+| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks) | `slice-signoff-1`, 294e092 |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
+| size, logic cells | 1.5 times the planned cells | slice 36,733 (bar 72,000); top 46,275 (bar 45,000, fails) | `slice-signoff-1`, `top-signoff-0` |
+
+Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
+cells and 1,873 um2 of banks (65.2% of the core); the top is 313.31 x 261.09 um
+(81,802 um2) with the four slices in its corners.
 
 ## Building and testing
 
@@ -50,7 +66,12 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
-| `make slice-place`, `make top-place` | the flow of each level through detailed placement |
+| `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
+| `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
+| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, fill and GDS |
+| `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
+| `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
+| `make flat-timing`, `make flat-clocks`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the SLVT share of all cells, and their bad inputs |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
 
@@ -58,6 +79,14 @@ A run of `.ci/run` from a fresh clone with an empty HOME took about 35 minutes
 on 15 cores (commit 4b1f683, with the path of the top's early check corrected
 afterwards). `build/` holds every result. It is not committed, and a stage reruns when the
 content of its inputs changes.
+
+## RTL freeze
+
+The RTL is frozen at commit ba41f51 (`rtl/` has not changed since). The bench
+reaches sign-off's 90% of lines and branches at both levels, and CI checks it
+in every run (`signoff run --only coverage` inside `make ci`). A later change
+to `rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 ## Documents
 
@@ -67,17 +96,27 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
 
 ## Open items
 
-- Clock trees, routing, GDS, the slice abstracts from a routed slice, flat timing
-  across both levels, the flat clock report, IR drop and the scan shift
-  simulation are not done yet.
-- Placed setup slack is negative at both levels (see the runs table).
+- The top's detailed routing, fill, GDS, IR drop and whole sign-off run on a
+  layout are not done. Its clock tree left -61.8 ps of hold at the write data
+  of one SRAM, and its registers that capture the block-fill and request
+  inputs sit up to 80 ps (FF) after the register nearest the mean, so about
+  20,000 hold buffers went in (runs/README.rst, `top-cts-1`).
+- The slice's bank clock gates (ICGx1) drive the bank clock pins at 0.40 ns
+  against 0.32 ns at SS, and its four `scan_out` ports have no buffer. The
+  scripted ECO (`flow/dmm_slice/eco.tcl`) upsizes the gates and buffers the
+  ports on the routed database; its first run stopped in the router on a
+  neighbouring pin (DRT-1231) and the second widens the rerouted area.
+- Flat timing and the flat clock report were run on the routed slice and the
+  top at global routing with estimated parasitics, not on a routed top.
 - Cell counts are over the plan: about 42,500 placed cells per slice against 24,000 and
   about 49,600 instances at the top against 15,000. Sign-off's size check
-  passes the slice (39,744 synthesized cells against 72,000) and fails the
+  passes the slice (36,733 logic cells against 72,000) and fails the
   top: 46,275 logic cells against 45,000, 1.5 times the locked 30,000
   (commit ba41f51), listed in `signoff/pending`. The edge-exchange station and
-  the merge FIFOs carry most of it. No function was cut and nothing was added
-  to reach a size.
+  the merge FIFOs carry most of it. A synthesis trial with `ABC_AREA = 1` gave
+  44,494 logic cells and +0.2 ps after placement, and is not yet in the flow,
+  since the top's layout of this pass was already under way. No function was
+  cut and nothing was added to reach a size.
 - Slice mutants that survive the top-level bench: the inverted clock of one
   bank's write clock gate (the bank then writes half a cycle early, which no
   port can show at zero delay), the PREP1 term of the sequencer's override
