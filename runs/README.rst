@@ -199,8 +199,13 @@ The unread bits are now listed under ``[[allow]]`` with their reason, which
 the 16 gates to ICGx3 in place, puts a BUFx2 ahead of each ``scan_out`` and
 routes the touched nets again. Its first run cleared only the changed cells'
 nets and stopped in the router with DRT-1231 on a neighbour's pin
-(``u_position/_25800_/A``); the second clears every net within 3 um of a
-changed cell (3,814 nets). Its figures are:
+(``u_position/_25800_/A``) after two iterations; the second cleared every net
+within 3 um of a changed cell (3,814 nets) and stopped on the same pin after
+three (4,223, then 444 violations). Clearing nets does not give that pin an
+access point back, so the cause is more likely where detailed placement put a
+resized gate or a new buffer beside it; that is not yet found. The stage stays
+outside the chain to the final database, which is the one before the ECO. The
+figures of the run are:
 
 =====================  ==================  =================================
 figure                 slice-signoff-1      limit
@@ -215,10 +220,22 @@ power (TT, workload)   28.1 mW             --
 DRC, router            0, 0                0
 =====================  ==================  =================================
 
-``top-signoff-0`` is the whole run of the top before its layout exists. Lock,
-design, bench, coverage, mutants and the throughput goal pass; every check
-that needs the final database or netlist is open under its row in
-``signoff/pending``.
+``top-signoff-0`` is the whole run of the top before its layout exists
+(``SIGNOFF OPEN``). Lock, design, bench, coverage, mutants and the throughput
+goal pass, and every check that needs the final database or netlist is open
+under its row in ``signoff/pending``. The run found one real miss: the bench
+on the top's synthesized netlist, with the slices as RTL, stops at 1 ns from
+random start seed 1 in every test::
+
+  [1000] %Error: dmm_sequencer.v:773: Assertion failed in kiamara_dmm_tb.dut.u_u_slice0.u_sequencer:
+         forwarded vertex waited for by the lanes was not taken within two cycles of xi_valid
+
+The check is qualified by the slice's ``reset``, which is the inverse of a
+register (``reset_n_q``) that can start high, so at the first edge the check
+reads random state. Seeds 2 and 3 and the all-ones start pass. The slice's own
+whole run does not see it, because there the slice is a netlist without its
+assertions. The check must be armed only once reset has been seen; that is an
+RTL change for the next pass.
 
 Checks seen failing on bad input
 --------------------------------

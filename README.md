@@ -16,7 +16,8 @@ north and south arms, and the top logic in the cross between them.
 
 The design is **not signed off**. The slice is routed, with GDS, and its whole
 sign-off run (`slice-signoff-1`) passed every check but two electrical items,
-which a scripted ECO on the routed database addresses. The top has its clock
+for which a scripted ECO on the routed database is written but does not yet
+route. The top has its clock
 tree and global routing; its detailed routing, GDS and whole run on a layout
 are still to come. `signoff/pending` lists every item that a whole run fails.
 
@@ -103,9 +104,13 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
   20,000 hold buffers went in (runs/README.rst, `top-cts-1`).
 - The slice's bank clock gates (ICGx1) drive the bank clock pins at 0.40 ns
   against 0.32 ns at SS, and its four `scan_out` ports have no buffer. The
-  scripted ECO (`flow/dmm_slice/eco.tcl`) upsizes the gates and buffers the
-  ports on the routed database; its first run stopped in the router on a
-  neighbouring pin (DRT-1231) and the second widens the rerouted area.
+  scripted ECO (`flow/dmm_slice/eco.tcl`, `make slice-eco`) upsizes the gates
+  and buffers the ports on the routed database; both of its runs stopped in the
+  router on one pin left with no access point (DRT-1231), so it is kept out of
+  the chain to the final database.
+- The bench on the top's synthesized netlist stops at 1 ns from random start
+  seed 1 on a slice RTL assertion that is live before the slice's reset
+  register is loaded (runs/README.rst, whole sign-off runs).
 - Flat timing and the flat clock report were run on the routed slice and the
   top at global routing with estimated parasitics, not on a routed top.
 - Cell counts are over the plan: about 42,500 placed cells per slice against 24,000 and
