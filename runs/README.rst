@@ -175,6 +175,32 @@ minimum delay counts::
 The default limit of a fifth of the cells in new buffers stopped the first try
 with RSZ-0060 at 11,760 buffers, so the hook allows half.
 
+``scripts/scan_shift.sh top`` on this database with the routed slice inside
+shifted through all 20 chains (``scan_shift_top.txt``): 16 slice chains of
+1,461 or 1,462 flops, three top chains of 5,190 or 5,191 on ``clk`` and one of
+384 on ``clk_half``, each with the polarity traced from the netlist.
+
+``top-route-1`` is the global routing of that database, with no overflow (M2
+to M6 at 29% to 40%). Its parasitics put setup at -48.3 ps on 166 endpoints
+before repair. At the commit of this record, hold repair at that stage had
+been at -20.5 ps on the scan input of a block-buffer register for an hour, and
+detailed routing had not started.
+
+Flat timing and clocks
+----------------------
+
+``make flat-timing`` and ``make flat-clocks`` read both levels' netlists in
+``sta``, the slice four times with its own parasitics under each instance. The
+first runs (``flat_timing.txt``, ``flat_clocks.txt``, ``slvt_share.txt``) took
+the top after its clock tree (``top-cts-1``, parasitics estimated from
+placement) and the routed slice (``slice-route-1``, extracted). At SS the
+slices' registers sit between 449 and 558 ps and the top's between 409 and
+574 ps, so insertion passes (574.3 ps against 600) and skew misses by 0.5 ps
+(100.5 ps, from a block-buffer launch register to a station row). The slices
+hold inside themselves flat as alone (+11.0 ps at SS); every hold miss is in
+the top, at the SRAM write data (-58.1 ps at FF) and on scan inputs of
+the station rows. SLVT is 10.8% of all cells.
+
 Whole sign-off runs
 -------------------
 

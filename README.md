@@ -44,9 +44,10 @@ made the figure.
 | setup slack, func, slice | at least 0 | +5.0 ps at SS, +322 ps at FF, extracted | `slice-signoff-1`, 294e092 |
 | hold slack, slice, both modes, SS and FF | at least 0 | +9.6 ps (FF), +15.8 ps (SS) | `slice-signoff-1`, 294e092 |
 | setup / hold slack, top | at least 0 | +0.1 ps / -61.8 ps after the clock tree, placement parasitics | runs/README.rst `top-cts-1`, 294e092 |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | slice registers 327 ps mean inside the slice; top registers 492 ps mean, slices' registers 509 ps mean (placement parasitics, slice views); `clk_half` 500 ps mean | `slice-signoff-1`, `top-cts-1` |
-| skew across partitions and top | 100 ps at most | slice 37.7 ps inside; flat figure in `runs/flat_clocks.txt` | `slice-signoff-1`, runs/README.rst |
-| SLVT share of all cells | 25% at most | slice 14.6% after its tree; top 0%; all cells 11.6% | runs/README.rst (flat checks) |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, SS: 574.3 ps / 552.6 ps at most (top after its tree with placement parasitics, routed slice) | `runs/flat_clocks.txt`, `top-cts-1` with `slice-route-1`, 294e092 |
+| skew across partitions and top | 100 ps at most | flat: 100.5 ps at SS (fails by 0.5 ps), 70.8 ps at FF; inside a slice 37.7 ps | `runs/flat_clocks.txt`; `slice-signoff-1` |
+| flat setup / hold, func | at least 0 | SS +2.7 ps / -43.1 ps; FF +212.9 ps / -58.1 ps, all of the misses at the top (slices +11.0 ps and +1.5 ps hold) | `runs/flat_timing.txt`, same inputs |
+| SLVT share of all cells | 25% at most | 10.8% of the cells, 9.4% of the area (slice 14.8%, top 0%) | `runs/slvt_share.txt`, same inputs |
 | static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top not measured | `slice-signoff-1`, 294e092 |
 | power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks) | `slice-signoff-1`, 294e092 |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
