@@ -285,5 +285,9 @@ are in the sections above where they were made.
 Not run yet
 -----------
 
-No clock tree, global or detailed routing, GDS, full sign-off run, flat timing
-or IR analysis has been made. Shift mode was read by the timer but not judged.
+The top has no detailed routing, fill, GDS, extracted timing, IR analysis or
+whole run on a layout. Flat timing and the flat clock report have not been run
+on a routed top. The flat figures above count the kit's unconditional hold
+check on SI in ``func`` too, so part of the top's ``func`` hold misses are
+scan paths; in ``shift`` the reset inputs miss hold at the first stage of both
+reset synchronizers by up to 53.4 ps.
