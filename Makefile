@@ -72,12 +72,14 @@ $(eval $(call stage_rule,$(SLICE_WORK)/grt,$(SLICE_GRT_DIGEST),$(SLICE_WORK)/cts
   $(SLICE_ORFS_ROUTE) do-5_1_grt))
 $(eval $(call stage_rule,$(SLICE_WORK)/route,$(SLICE_ROUTE_DIGEST),$(SLICE_WORK)/grt.done,\
   $(SLICE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-# The last electrical misses are to be mended on the routed database. The stage
-# writes 5_4_eco.odb beside the routed database and is not yet in the chain to
-# the final database: its router stops on a pin with no access point (DRT-1231).
+# The last electrical misses are mended on the routed database. The stage reads the
+# filled database, writes 5_4_eco.odb and puts it in place of 5_route.odb, which the
+# finishing stage reads.
+SLICE_RESULTS_DIR := $(SLICE_WORK)/results/asap7/dmm_slice/base
 $(eval $(call stage_rule,$(SLICE_WORK)/eco,$(SLICE_ECO_DIGEST),$(SLICE_WORK)/route.done,\
-  $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/dmm_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
-$(eval $(call stage_rule,$(SLICE_WORK)/final,$(SLICE_FINAL_DIGEST),$(SLICE_WORK)/route.done,\
+  $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/dmm_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  cp $(SLICE_RESULTS_DIR)/5_4_eco.odb $(SLICE_RESULTS_DIR)/5_route.odb))
+$(eval $(call stage_rule,$(SLICE_WORK)/final,$(SLICE_FINAL_DIGEST),$(SLICE_WORK)/eco.done,\
   $(SLICE_ORFS_ROUTE) do-finish do-gds))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final
