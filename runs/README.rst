@@ -24,6 +24,11 @@ slice-route-1          slice   294e092    4_cts            +0.2        0        
 slice-route-1          slice   294e092    5_1_grt          +0.1        0           +15.0     0         --     --          slice clock tree and routing
 slice-route-1          slice   294e092    6_final          +5.0        0           +6.9      0         0      6,394       slice clock tree and routing
 top-place-4            top     294e092    3_place          -5.7        -8.4        -8.2      --        --     --          top clock tree
+slice-eco-2            slice   2739dc8    5_4_eco          --          --          --        --        0      --          slice ECO and second whole run
+slice-eco-3            slice   dc19684    5_4_eco          --          --          --        --        0      --          slice ECO and second whole run
+top-place-5            top     2739dc8    3_place          -10.7       -165.6      -12.8     --        --     --          top clock tree, second pass
+top-cts-3              top     2739dc8    4_cts            +0.6        0           -59.2     --        --     --          top clock tree, second pass
+top-grt-2              top     2739dc8    5_1_grt          +0.1        0           +5.0      0         --     --          top clock tree, second pass
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -262,6 +267,75 @@ reads random state. Seeds 2 and 3 and the all-ones start pass. The slice's own
 whole run does not see it, because there the slice is a netlist without its
 assertions. The check must be armed only once reset has been seen; that is an
 RTL change for the next pass.
+
+Slice ECO and second whole run
+------------------------------
+
+The ECO of ``slice-signoff-1`` routes now. Its third version (``slice-eco-2``,
+commit 2739dc8) leaves the banks out of the cells whose nets are routed again
+(3,814 nets came down to 2,999) and clears the nets of ``u_position/_25800_``,
+the cell whose pin had been left with no access point. The detailed route went
+from 4,125 violations after its first pass to 0, in 44 minutes on 8 threads, and
+``5_4_eco.odb`` now replaces ``5_route.odb`` on the way to the final database.
+
+Its whole run (``slice-signoff-2``) cleared the 16 bank clock pins and the
+``scan_out`` ports, but found 61 new pins over the slew limit, all on one
+128-pin net of the unpack logic driven by a BUFx10 (``u_unpack/net6569``, up to
+0.409 ns at SS against 0.32 ns): routed again, its wires came out longer.
+``slice-eco-3`` (commit dc19684) keeps the wires of every net of more than 32
+pins unless a changed cell is on it; it routed 2,937 nets to 0 violations, and
+its whole run (``slice-signoff-3``) passed ``electrical`` with no pin over a
+limit. That run still failed, since the two rows for the mended items were still
+in ``signoff/pending``; with them gone, ``slice-signoff-4`` is the run of record
+(section below, once it has finished).
+
+Top clock tree, second pass
+---------------------------
+
+Probes on the database of ``top-cts-1`` showed where its 19,872 hold buffers
+went. The tree builder gives the 1,961 registers that no gate drives a tree of
+their own behind five delay buffers, and each of the 329 clock gates a tree
+below it. The two groups' means came out within 5 ps, but the branches did not:
+the registers under one gate or one leaf of the free tree had means from
+38.9 ps before to 43.1 ps after their clock's mean at SS, the latest being
+station rows of 16 registers. With 15 ps of hold margin, 13,646 scan shift
+paths, each a QN straight to the next register's SI, were under the margin
+before repair, and the buffers ran into repair's limit before the input
+registers were mended.
+
+The next tree (``top-cts-3``) is built on the netlist of ``top-place-5``, which
+is synthesized with ``ABC_AREA = 1`` (-10.7 ps after placement against -5.7 ps
+for ``top-place-4``). The hook now balances the free tree against the gated
+registers (within 5 ps, so it changed nothing here), puts delay buffers ahead of
+the 29 branches that led their clock's mean by more than half a buffer (the
+branches then spread from -25.0 to +34.9 ps), joins each SRAM to the buffer of
+its tree, at any level, within 60 um that is nearest 45 ps before the mean, and
+takes out a slice-balancing buffer that overshoots (slices -2.1 ps from the
+top's registers after two buffers). Moving late branches onto earlier buffers
+was tried in a probe and dropped: the added loads moved the rest of the tree,
+and one branch ended 309 ps early. The hold margin is now 5 ps.
+
+A session reloaded from the saved database found other hold paths than the
+session that had made the edits (a scan input at -207.9 ps in the one, -2.2 ps
+in the other), so the hook reads the constraints again before repair. Repair
+put in 11,620 hold buffers, against 19,872, and left -59.2 ps at one scan
+input, whose leaf sits 119 ps (FF) behind its parent at the end of a 55 fF wire::
+
+  clkbuf_1_1_0_u_block_buffer/g_launch[1].launch_clock/Y   13 loads  55.27 fF   23.50  251.31
+  clkbuf_leaf_0_u_block_buffer/g_launch[1].launch_clock/Y  12 loads  10.07 fF  118.88  370.19
+
+Reloaded, that database had 1,149 scan inputs and 346 data inputs under 0 ps of
+hold and setup at +4.7 ps. Its global route (``top-grt-2``) has no overflow
+(M2 to M6 at 28% to 40%); repair there brought setup from -43.1 ps on 241
+endpoints to +0.1 ps and put in 1,936 more hold buffers, which met the 5 ps
+margin on every endpoint (+5.0 ps). The stage was then stopped: its antenna
+check ran on one thread for over half an hour, on ``scan_en``, which reached
+global routing as one net of 16,290 pins. The functional constraints that the
+flow reads hold ``scan_en`` and ``test_mode`` constant, so no repair before had
+buffered them. ``flow/kiamara_dmm/global_route_pre.tcl`` now lifts that case
+analysis at global routing, so that repair there builds their trees
+(``top-grt-3``); the stage wrote no database, so the figures of ``top-grt-2``
+are from its log.
 
 Checks seen failing on bad input
 --------------------------------

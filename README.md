@@ -14,12 +14,11 @@ The top level after detailed placement (run `top-place-2`, commit 50d743a): the
 four slices (blue) in their quadrants, the two block-buffer macros (green) in the
 north and south arms, and the top logic in the cross between them.
 
-The design is **not signed off**. The slice is routed, with GDS, and its whole
-sign-off run (`slice-signoff-1`) passed every check but two electrical items,
-for which a scripted ECO on the routed database is written but does not yet
-route. The top has its clock
-tree and global routing; its detailed routing, GDS and whole run on a layout
-are still to come. `signoff/pending` lists every item that a whole run fails.
+The design is **not signed off**. The slice is signed off on its own: its whole
+run on the routed layout after the scripted ECO (`slice-signoff-4`, commit
+dc19684) ends in `SIGNOFF PASS`. The top has its clock tree and is in global
+and detailed routing; its GDS and whole run on a layout are still to come.
+`signoff/pending` lists every item that a whole run of the top fails.
 
 ![dmm_slice after routing](runs/dmm_slice_route.png)
 
@@ -37,22 +36,22 @@ made the figure.
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | bench runs on the RTL, both levels | all pass | 11 of 11 at both levels | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| bench on the gate-level netlists | all pass | slice: synthesized and routed netlists pass from three random starts and all ones; top: no final netlist yet | `slice-signoff-1`, 294e092 |
+| bench on the gate-level netlists | all pass | slice: synthesized and routed netlists pass from three random starts and all ones; top: no final netlist yet | `slice-signoff-4`, dc19684 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | passed (30 of 30, 20 of 20 at 623c8b0) | `top-signoff-0`, 294e092 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 93.3% and 100% | `slice-signoff-1`, 294e092 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | `slice-signoff-4`, dc19684 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passed | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| setup slack, func, slice | at least 0 | +5.0 ps at SS, +322 ps at FF, extracted | `slice-signoff-1`, 294e092 |
-| hold slack, slice, both modes, SS and FF | at least 0 | +9.6 ps (FF), +15.8 ps (SS) | `slice-signoff-1`, 294e092 |
-| setup / hold slack, top | at least 0 | +0.1 ps / -61.8 ps after the clock tree, placement parasitics | runs/README.rst `top-cts-1`, 294e092 |
+| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-4`, dc19684 |
+| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-4`, dc19684 |
+| setup / hold slack, top | at least 0 | +0.1 ps / +5.0 ps after repair at global routing (hold against the flow's 5 ps margin), not extracted | runs/README.rst `top-grt-2`, 2739dc8 |
 | clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, SS: 574.3 ps / 552.6 ps at most (top after its tree with placement parasitics, routed slice) | `runs/flat_clocks.txt`, `top-cts-1` with `slice-route-1`, 294e092 |
-| skew across partitions and top | 100 ps at most | flat: 100.5 ps at SS (fails by 0.5 ps), 70.8 ps at FF; inside a slice 37.7 ps | `runs/flat_clocks.txt`; `slice-signoff-1` |
+| skew across partitions and top | 100 ps at most | flat: 100.5 ps at SS (fails by 0.5 ps), 70.8 ps at FF, on the first top tree; inside a slice 38.1 ps | `runs/flat_clocks.txt` (`top-cts-1`); `slice-signoff-4` |
 | flat setup / hold, func | at least 0 | SS +2.7 ps / -43.1 ps; FF +212.9 ps / -58.1 ps, all of the misses at the top (slices +11.0 ps and +1.5 ps hold) | `runs/flat_timing.txt`, same inputs |
 | SLVT share of all cells | 25% at most | 10.8% of the cells, 9.4% of the area (slice 14.8%, top 0%) | `runs/slvt_share.txt`, same inputs |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top not measured | `slice-signoff-1`, 294e092 |
-| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks) | `slice-signoff-1`, 294e092 |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top not measured | `slice-signoff-4`, dc19684 |
+| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks) | `slice-signoff-4`, dc19684 |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned cells | slice 36,733 (bar 72,000); top 46,275 (bar 45,000, fails) | `slice-signoff-1`, `top-signoff-0` |
+| size, logic cells | 1.5 times the planned cells | slice 36,733 (bar 72,000); top 44,494 (bar 45,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
 cells and 1,873 um2 of banks (65.2% of the core); the top is 313.31 x 261.09 um
