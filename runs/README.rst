@@ -337,6 +337,18 @@ analysis at global routing, so that repair there builds their trees
 (``top-grt-3``); the stage wrote no database, so the figures of ``top-grt-2``
 are from its log.
 
+Two more tries at that stage were stopped. In ``top-grt-3`` the repair after
+global routing, on global-route parasitics, had not finished the one 16,290-pin
+net after 20 minutes. In ``top-grt-4`` the hook built the trees before global
+routing on placement parasitics (714 buffers in 6 nets, in under three
+minutes), but left the case analysis off, so the functional budget of 890 ps at
+the test inputs made every scan enable path a setup miss, -2,041 ps on 16,938
+endpoints. The hook now puts the case analysis back after that repair
+(``top-grt-5``). Since hold repair at this stage took about a second an
+endpoint, the hook was to bound it to 1,000 iterations; repair ran past that
+bound (which serves setup only), 3,816 hold endpoints in all. Setup there came
+to +0.03 ps from -43 ps on 243 endpoints, with no overflow.
+
 Checks seen failing on bad input
 --------------------------------
 

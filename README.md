@@ -97,30 +97,31 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
 ## Open items
 
 - The top's detailed routing, fill, GDS, IR drop and whole sign-off run on a
-  layout are not done. Its clock tree left -61.8 ps of hold at the write data
-  of one SRAM, and its registers that capture the block-fill and request
-  inputs sit up to 80 ps (FF) after the register nearest the mean, so about
-  20,000 hold buffers went in (runs/README.rst, `top-cts-1`).
-- The slice's bank clock gates (ICGx1) drive the bank clock pins at 0.40 ns
-  against 0.32 ns at SS, and its four `scan_out` ports have no buffer. The
-  scripted ECO (`flow/dmm_slice/eco.tcl`, `make slice-eco`) upsizes the gates
-  and buffers the ports on the routed database; both of its runs stopped in the
-  router on one pin left with no access point (DRT-1231), so it is kept out of
-  the chain to the final database.
+  layout are not done at this commit. Its clock tree needed 11,620 hold
+  buffers (most on scan shift paths between branches of the tree) and left
+  -59.2 ps on one scan input whose leaf buffer sits at the end of a long wire;
+  the branches under its clock gates still spread from -25 to +35 ps of the
+  mean at SS (runs/README.rst, `top-cts-3`).
+- `scan_en` and `test_mode` were not buffered before global routing at the
+  top, because the functional constraints that the flow reads hold them
+  constant; a hook now builds their trees at the start of global routing
+  (`flow/kiamara_dmm/global_route_pre.tcl`). A flow SDC that leaves them free
+  from placement on, as the slice's does, is the better fix.
 - The bench on the top's synthesized netlist stops at 1 ns from random start
   seed 1 on a slice RTL assertion that is live before the slice's reset
-  register is loaded (runs/README.rst, whole sign-off runs).
+  register is loaded (runs/README.rst, whole sign-off runs). Arming the check
+  after the first reset changes the slice's synthesized netlist (the same
+  Yosys run gave a different mapping with the extra register), so it waits for
+  the next full layout of the slice.
 - Flat timing and the flat clock report were run on the routed slice and the
-  top at global routing with estimated parasitics, not on a routed top.
-- Cell counts are over the plan: about 42,500 placed cells per slice against 24,000 and
-  about 49,600 instances at the top against 15,000. Sign-off's size check
-  passes the slice (36,733 logic cells against 72,000) and fails the
-  top: 46,275 logic cells against 45,000, 1.5 times the locked 30,000
-  (commit ba41f51), listed in `signoff/pending`. The edge-exchange station and
-  the merge FIFOs carry most of it. A synthesis trial with `ABC_AREA = 1` gave
-  44,494 logic cells and +0.2 ps after placement, and is not yet in the flow,
-  since the top's layout of this pass was already under way. No function was
-  cut and nothing was added to reach a size.
+  top after its first tree with estimated parasitics, not on a routed top.
+- Cell counts are over the plan: about 42,500 placed cells per slice against
+  24,000 and about 47,600 instances in the top's synthesis against 15,000.
+  Sign-off's size check passes both: the slice with 36,733 logic cells against
+  72,000, the top with 44,494 against 45,000 (1.5 times the locked 30,000)
+  since its synthesis uses `ABC_AREA = 1` (commit 2739dc8). The edge-exchange
+  station and the merge FIFOs carry most of the top. No function was cut and
+  nothing was added to reach a size.
 - Slice mutants that survive the top-level bench: the inverted clock of one
   bank's write clock gate (the bank then writes half a cycle early, which no
   port can show at zero delay), the PREP1 term of the sequencer's override
