@@ -29,6 +29,7 @@ slice-eco-3            slice   dc19684    5_4_eco          --          --       
 top-place-5            top     2739dc8    3_place          -10.7       -165.6      -12.8     --        --     --          top clock tree, second pass
 top-cts-3              top     2739dc8    4_cts            +0.6        0           -59.2     --        --     --          top clock tree, second pass
 top-grt-2              top     2739dc8    5_1_grt          +0.1        0           +5.0      0         --     --          top clock tree, second pass
+top-grt-5              top     b8ca2f8    5_1_grt          +0.0        0           -35.7     0         --     --          top clock tree, second pass
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -347,7 +348,10 @@ endpoints. The hook now puts the case analysis back after that repair
 (``top-grt-5``). Since hold repair at this stage took about a second an
 endpoint, the hook was to bound it to 1,000 iterations; repair ran past that
 bound (which serves setup only), 3,816 hold endpoints in all. Setup there came
-to +0.03 ps from -43 ps on 243 endpoints, with no overflow.
+to +0.03 ps from -43 ps on 243 endpoints, with no overflow, and the antenna
+check found no violation. Hold repair ended with RSZ-0064 at -35.7 ps (-453 ps
+in all) on the same scan input as after the tree,
+``u_block_buffer/g_launch[1].launch_data[75]``, after 1,203 more buffers.
 
 Checks seen failing on bad input
 --------------------------------

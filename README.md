@@ -16,8 +16,10 @@ north and south arms, and the top logic in the cross between them.
 
 The design is **not signed off**. The slice is signed off on its own: its whole
 run on the routed layout after the scripted ECO (`slice-signoff-4`, commit
-dc19684) ends in `SIGNOFF PASS`. The top has its clock tree and is in global
-and detailed routing; its GDS and whole run on a layout are still to come.
+dc19684) ends in `SIGNOFF PASS`. The top has its clock tree and global
+routing (`top-grt-5`, commit b8ca2f8: no overflow, setup +0.03 ps, hold -35.7 ps
+on one scan input before extraction); its detailed routing was under way at
+this commit, and its GDS and whole run on a layout are still to come.
 `signoff/pending` lists every item that a whole run of the top fails.
 
 ![dmm_slice after routing](runs/dmm_slice_route.png)
@@ -42,7 +44,7 @@ made the figure.
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passed | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-4`, dc19684 |
 | hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-4`, dc19684 |
-| setup / hold slack, top | at least 0 | +0.1 ps / +5.0 ps after repair at global routing (hold against the flow's 5 ps margin), not extracted | runs/README.rst `top-grt-2`, 2739dc8 |
+| setup / hold slack, top | at least 0 | +0.03 ps / -35.7 ps after repair at global routing, not extracted | runs/README.rst `top-grt-5`, b8ca2f8 |
 | clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, SS: 574.3 ps / 552.6 ps at most (top after its tree with placement parasitics, routed slice) | `runs/flat_clocks.txt`, `top-cts-1` with `slice-route-1`, 294e092 |
 | skew across partitions and top | 100 ps at most | flat: 100.5 ps at SS (fails by 0.5 ps), 70.8 ps at FF, on the first top tree; inside a slice 38.1 ps | `runs/flat_clocks.txt` (`top-cts-1`); `slice-signoff-4` |
 | flat setup / hold, func | at least 0 | SS +2.7 ps / -43.1 ps; FF +212.9 ps / -58.1 ps, all of the misses at the top (slices +11.0 ps and +1.5 ps hold) | `runs/flat_timing.txt`, same inputs |
