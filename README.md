@@ -78,8 +78,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
 
-A run of `.ci/run` from a fresh clone with an empty HOME took about 25 minutes
-on 15 cores shared with other runs (commit 3e8400d), and passed all 11 steps. `build/` holds every result. It is not committed, and a stage reruns when the
+A run of `.ci/run` from a fresh clone with an empty HOME took about 28 minutes
+on 15 cores shared with other runs (commit b8ca2f8), and passed all 11 steps. `build/` holds every result. It is not committed, and a stage reruns when the
 content of its inputs changes.
 
 ## RTL freeze
