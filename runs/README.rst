@@ -352,6 +352,18 @@ to +0.03 ps from -43 ps on 243 endpoints, with no overflow, and the antenna
 check found no violation. Hold repair ended with RSZ-0064 at -35.7 ps (-453 ps
 in all) on the same scan input as after the tree,
 ``u_block_buffer/g_launch[1].launch_data[75]``, after 1,203 more buffers.
+That register is one of four that placement put 70 um west of the other 262
+behind the same clock gate, so the gate's tree reaches them over a long wire
+(``clkbuf_1_1_0`` at x = 163 um drives leaves from x = 120 to 189 um).
+
+``scripts/scan_shift.sh top`` on the database of ``top-grt-5``, with the slice
+of ``slice-eco-3`` inside, shifted through all 20 chains
+(``scan_shift_top.txt``), and the slice alone after its ECO through its four
+(``scan_shift_slice.txt``).
+
+Detailed routing of ``top-grt-5`` (``top-route-2``, 8 threads) started at
+02:29 and was in its first pass at the last commit of this record: 60% done
+with 9,287 violations after 27 minutes.
 
 Checks seen failing on bad input
 --------------------------------
