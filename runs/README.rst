@@ -361,9 +361,12 @@ of ``slice-eco-3`` inside, shifted through all 20 chains
 (``scan_shift_top.txt``), and the slice alone after its ECO through its four
 (``scan_shift_slice.txt``).
 
-Detailed routing of ``top-grt-5`` (``top-route-2``, 8 threads) started at
-02:29 and was in its first pass at the last commit of this record: 60% done
-with 9,287 violations after 27 minutes.
+Detailed routing of ``top-grt-5`` (``top-route-2``, 8 threads) finished its
+first pass after about an hour (pin access and track assignment took the first
+20 minutes) with 22,529 violations, and was in its second pass at the last
+commit of this record. At that rate the stage takes two hours or more; it has
+not finished, so the top has no routed database, fill, GDS or whole run on a
+layout yet.
 
 Checks seen failing on bad input
 --------------------------------
