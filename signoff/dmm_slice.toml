@@ -116,3 +116,9 @@ reason = "scan chains are stitched after global placement; the RTL leaves scan_i
 what = "unread_input"
 names = ["xi_data[19]", "xi_data[20]", "xi_data[21]", "xi_data[22]", "xi_data[23]"]
 reason = "the sequence field of a forwarded vertex is rebuilt by the station from its consumer entry and carried for the record layout only; the slice places forwarded vertices by position and level and never reads it"
+
+# the slice alone, with the edge-exchange ports driven by the bench
+[[extra_bench]]
+top = "dmm_slice_tb"
+files = ["tb/dmm_slice_tb.sv"]
+plusargs = ["+test=exchange", "+test=stalls", "+test=placement"]
