@@ -40,7 +40,7 @@ made the figure.
 | bench runs on the RTL, both levels | all pass | 11 of 11 at both levels | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | bench on the gate-level netlists | all pass | slice: synthesized and routed netlists pass from three random starts and all ones; top: no final netlist yet | `slice-signoff-4`, dc19684 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | passed (30 of 30, 20 of 20 at 623c8b0) | `top-signoff-0`, 294e092 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | `slice-signoff-4`, dc19684 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passed | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-4`, dc19684 |
 | hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-4`, dc19684 |
@@ -76,6 +76,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
 | `make flat-timing`, `make flat-clocks`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the SLVT share of all cells, and their bad inputs |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
+| `python3 tb/dmm_slice_cases.py` | regenerates the cases of the slice-level bench (`tests/cases/slice_*`) |
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
 
 A run of `.ci/run` from a fresh clone with an empty HOME took about 28 minutes
@@ -124,12 +125,12 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
   since its synthesis uses `ABC_AREA = 1` (commit 2739dc8). The edge-exchange
   station and the merge FIFOs carry most of the top. No function was cut and
   nothing was added to reach a size.
-- Slice mutants that survive the top-level bench: the inverted clock of one
-  bank's write clock gate (the bank then writes half a cycle early, which no
-  port can show at zero delay), the PREP1 term of the sequencer's override
-  load, which a bounded proof on a copy of the sequencer showed can never act,
-  and the write mask of bank 0, slot 4 for a forwarded vertex, a slot that no
-  forwarded vertex can reach from the top's ports. A slice-level bench that
-  drives ``xi`` directly would reach the last one and is not written yet.
+- One slice mutant survives: the inverted clock of one bank's write clock
+  gate. The bank then writes half a cycle early, which changes a result only
+  when it reads the word it writes in the same cycle, and the design never
+  does that on this bank (a monitor bound into every bank counted no such
+  cycle in the 11 top-level runs and the 3 slice runs). The slice-level bench
+  `tb/dmm_slice_tb.sv`, which drives `xi` directly, catches the write-mask
+  mutant of bank 0, slot 4 that the top's ports cannot reach.
 - Findings of the third design review are in the review table; those marked
   open there are not fixed yet.
