@@ -30,6 +30,10 @@ top-place-5            top     2739dc8    3_place          -10.7       -165.6   
 top-cts-3              top     2739dc8    4_cts            +0.6        0           -59.2     --        --     --          top clock tree, second pass
 top-grt-2              top     2739dc8    5_1_grt          +0.1        0           +5.0      0         --     --          top clock tree, second pass
 top-grt-5              top     b8ca2f8    5_1_grt          +0.0        0           -35.7     0         --     --          top clock tree, second pass
+top-cts-4              top     4d45367    4_cts            +0.6        0           -53.6     --        --     --          top clock tree, third pass, and routing
+top-grt-6              top     4d45367    5_1_grt          +0.3        0           -19.4     0         --     --          top clock tree, third pass, and routing
+top-route-3            top     4d45367    5_route          --          --          --        --        0      --          top clock tree, third pass, and routing
+top-signoff-1          top     4d45367    6_final          -9.2        --          -100.9    --        --     10,761      top whole run on the layout
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -367,6 +371,83 @@ first pass after about an hour (pin access and track assignment took the first
 commit of this record. At that rate the stage takes two hours or more; it has
 not finished, so the top has no routed database, fill, GDS or whole run on a
 layout yet.
+
+Top clock tree, third pass, and routing
+---------------------------------------
+
+The leaf that ``top-grt-5`` could not mend hangs on ``clkbuf_1_1_0`` of the
+launch registers beside slice 1. That buffer drove 13 leaves from 76 to 131 um
+away, which gave 250 ps of slew at the registers and put the leaves 80 ps
+behind the rest of the tree. A smaller ``CTS_BUF_DISTANCE`` (60 um) did not
+change the tree (12,631 hold buffers, -59.4 ps). The clock hook now looks at
+every tree buffer after the tree is built, and where some of its loads lie more
+than ``DMM_CLOCK_SPLIT`` (90 um) from it, puts a BUFx12 at the centre of each
+quadrant of those loads. The top's tree is also built on the views of the routed
+slice now, not on those of the slice with its tree only.
+
+=================  ==============  ===============  ================
+figure             ``top-cts-3``   ``top-cts-4``    ``top-grt-6``
+=================  ==============  ===============  ================
+split buffers      --              5                --
+branch spread      -25 to +34.9    -25 to +58.5     --
+hold buffers       11,619          11,614           4,507 more
+setup              +0.6 ps         +0.6 ps          +0.3 ps
+hold               -59.2 ps        -53.6 ps         -19.4 ps
+overflow           --              --               0
+=================  ==============  ===============  ================
+
+``top-cts-4`` and ``top-grt-6`` ran at commit 4d45367. The worst hold path after
+global routing was a scan input of the block buffer's read register
+(``u_block_buffer/read_register[289]/SI``, -730 ps in all), and the stage took
+27 minutes. A try on the tree views of the slice (``top-cts-3`` again, then its
+global route) stopped at -35.3 ps on ``g_launch[1].launch_data[75]/SI`` and
+was dropped.
+
+Detailed routing (``top-route-3``) ran on 14 threads and took 65 minutes: 22,107
+violations after the first pass, none after about 20 passes, at 29.6 GB peak.
+Fill, finishing and the GDS followed. The flow's own drop report gave 1.19% on
+VDD and 1.46% on VSS.
+
+A scripted hold ECO on that database (``flow/kiamara_dmm/eco.tcl``,
+``make top-eco``) was tried once and failed. With an 8 ps margin it put 2,259
+delay buffers on 2,019 endpoints, and the detailed router then had 399,312
+violations after its first pass and stopped with a segmentation fault in its
+connectivity check (net ``fill_data[10]``). The stage is not part of
+``make top-layout``, and the routed database is the one without it.
+
+Top whole run on the layout
+---------------------------
+
+``top-signoff-1`` is the first whole run of the top on its routed layout
+(commit 4d45367, ``make top-signoff`` at 8 threads, about 25 minutes). It ends in
+``SIGNOFF FAIL``. The run's folder was lost with its machine before every group
+was read, so the rows in ``signoff/pending`` give what was read, and those groups
+whose items were not read say so.
+
+=====================  =================================================
+figure                 ``top-signoff-1``
+=====================  =================================================
+synthesized cells      47,561
+die area               79,784 um2
+cell area              10,761 um2
+wire length            606,972 um
+power (TT, workload)   145.4 mW
+setup, func SS         -9.2 ps (6 of 34,407 endpoints)
+hold, func FF          -29.9 ps (539 endpoints)
+hold, shift SS         -100.9 ps (``rst_n`` into ``u_core_reset_sync``)
+IR drop, VSS           1.669% at ``u_slice0`` (limit 1.5%)
+=====================  =================================================
+
+The worst setup path runs inside the station, ``u_exchange/forwarded[4][0]`` to
+``forwarded[3][0]``. The misses that the run found, with their figures, stand in
+``signoff/pending``. Among them the bench on the routed netlist failed every test
+from random start seed 2 on another check of the slice RTL::
+
+  dmm_sequencer.v:775: row write met the high segment of the previous row (u_slice3)
+
+which is the same unarmed check as in ``top-signoff-0``. The pending rows for
+sdc, drc (97,757 markers, all in rules that the stock block breaks too), levels
+and record had nothing left to cover, so they are gone.
 
 Checks seen failing on bad input
 --------------------------------
