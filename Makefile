@@ -140,6 +140,16 @@ slice-signoff:
 top-signoff:
 	signoff run signoff/kiamara_dmm.toml -j $(SIGNOFF_CORES) --record --out build/signoff/kiamara_dmm
 
+# every level from its RTL to GDS, then each level's whole run and the project's own
+# checks; a failing step doesn't stop the ones after it
+SIGNOFF_STEPS := slice-signoff top-signoff scan-shift-slice scan-shift-top flat-timing flat-clocks slvt-share
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final
+	$(MAKE) slice-abstract-final
+	$(MAKE) top-layout
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status
+
 # scan shift through every chain of the gate-level netlists
 SCAN_SLICE_NETLIST ?= $(SLICE_WORK)/results/asap7/dmm_slice/base/6_final.v
 SCAN_TOP_NETLIST ?= $(CURDIR)/build/kiamara_dmm/results/asap7/kiamara_dmm/base/6_final.v

@@ -796,8 +796,9 @@ Power grid
 Both levels use M1 and M2 rails with M5 straps (0.12 um at 5.4 um) and M6
 straps (0.288 um at 5.4 um). The slice's supply pins are its M6 straps, and it
 routes signals up to M6. The top routes signals up to M7 and adds M7 straps
-(0.544 um at 10.8 um), and M8 and M9 straps (1.6 um at 20 um) that carry the
-supply across the die and down to the slices' M6 pins. The register-file banks
+(0.544 um at 10.8 um), and M8 and M9 straps (1.6 um at 10 um) that carry the
+supply across the die and down to the slices' M6 pins. At a 20 um pitch the
+drop on VSS was 1.67%, over the top's share below. The register-file banks
 and the block-buffer macros have their supply pins on M4, which M5 straps
 cross. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and vias
 between M8 and M9 a pitch of 0.114 um, because the default via arrays break
