@@ -35,7 +35,7 @@ port                   dir   width  clock       edge        budget (ps, in and o
 ``rst_n``              in    1      clk         south       890
 ``test_mode``          in    1      clk         south       890
 ``scan_en``            in    1      clk         south       890
-``scan_in``            in    20     clk         south       890; 2,000 in shift
+``scan_in``            in    20     clk         south       890; 2,000 in shift; bit 19 on clk_half
 ``scan_out``           out   20     clk         south       890; 2,000 in shift
 =====================  ====  =====  ==========  ==========  =======================================
 

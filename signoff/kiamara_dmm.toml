@@ -2,6 +2,10 @@ include = "signoff/kiamara_dmm.limits.toml"
 design = "designs/kiamara_dmm.json"
 patience = 4
 
+# clk_half is clk divided by two in the same clock controller, with its rising edges
+# on every second rising edge of clk, so the two are timed as one domain
+related_clocks = [["clk", "clk_half"]]
+
 [files]
 synth = "build/kiamara_dmm/results/asap7/kiamara_dmm/base/1_2_yosys.v"
 odb = "build/kiamara_dmm/results/asap7/kiamara_dmm/base/6_final.odb"
@@ -35,3 +39,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement; the RTL leaves their scan_in unread and their chain ends low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously outside and synchronized by the two-flop u_core_reset_sync on clk, which test_mode bypasses for the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+reason = "asserted asynchronously outside and synchronized by the two-flop u_axi_reset_sync on clk_half, which test_mode bypasses for the tester"
+
+# scan_in has no setup check in func, so it counts as asynchronous there
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan_en is held low in func, so the first flop of each slice chain never captures scan_in. The shift mode times these paths."
+
+# AXI4-Lite
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of every response is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[31]", "s_axi_rdata[29]", "s_axi_rdata[28]", "s_axi_rdata[27]", "s_axi_rdata[25]",
+  "s_axi_rdata[24]", "s_axi_rdata[23]", "s_axi_rdata[21]", "s_axi_rdata[20]"]
+reason = "no register holds these bits: ID (0x444D4D01) has them 0, and every other register is at most 20 bits wide and reads 0 above"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave ignores the protection type"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are word accesses, and the address's two low bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]", "s_axi_wdata[27]",
+  "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]", "s_axi_wdata[23]", "s_axi_wdata[22]",
+  "s_axi_wdata[21]", "s_axi_wdata[20]", "s_axi_wstrb[3]"]
+reason = "no register has a writable bit above 19 (FORMAT holds 20 bits and CONTROL one), so these data bits and byte 3 are never stored"
