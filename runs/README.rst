@@ -34,6 +34,13 @@ top-cts-4              top     4d45367    4_cts            +0.6        0        
 top-grt-6              top     4d45367    5_1_grt          +0.3        0           -19.4     0         --     --          top clock tree, third pass, and routing
 top-route-3            top     4d45367    5_route          --          --          --        --        0      --          top clock tree, third pass, and routing
 top-signoff-1          top     4d45367    6_final          -9.2        --          -100.9    --        --     10,761      top whole run on the layout
+slice-signoff-6        slice   2fe7ccc    6_final          +4.1        0           +9.2      0         0      6,303       rebuild and the top's fourth layout
+top-place-6            top     2fe7ccc    3_place          -2.3        -2.3        -13.1     --        --     --          rebuild and the top's fourth layout
+top-cts-5              top     2fe7ccc    4_cts            +0.4        0           -41.8     --        --     --          rebuild and the top's fourth layout
+top-grt-7              top     2fe7ccc    5_1_grt          +10.1       0           -26.0     0         --     --          rebuild and the top's fourth layout
+top-place-7            top     ab5ffe4    3_place          -24.2       -981.4      -12.8     --        --     --          rebuild and the top's fourth layout
+top-cts-6              top     ab5ffe4    4_cts            +0.2        0           -67.4     --        --     --          rebuild and the top's fourth layout
+top-grt-8              top     ab5ffe4    5_1_grt          +10.2       0           -25.9     0         --     --          rebuild and the top's fourth layout
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -448,6 +455,63 @@ from random start seed 2 on another check of the slice RTL::
 which is the same unarmed check as in ``top-signoff-0``. The pending rows for
 sdc, drc (97,757 markers, all in rules that the stock block breaks too), levels
 and record had nothing left to cover, so they are gone.
+
+Rebuild and the top's fourth layout
+-----------------------------------
+
+The slice was rebuilt by ``make slice-final`` on an empty build folder. Its
+synthesized netlist, views and whole run came out the same as before:
+``slice-signoff-6`` (commit 2fe7ccc) ends in ``SIGNOFF PASS`` with the figures of
+``slice-signoff-5`` (setup +4.1 ps, hold +9.2 ps, 28.1 mW, 39,737 cells), and
+the routed slice's insertion is 290.4 ps at SS and 178.1 ps at FF.
+
+The misses of ``top-signoff-1`` had these causes, and these changes went into
+the top's fourth layout (``top-place-6`` to ``top-route-4``):
+
+=====================================  ===============================================  ====================================
+miss in ``top-signoff-1``              cause                                            change
+=====================================  ===============================================  ====================================
+12 LEF differences, 1 VSS short        the database keeps the abstract read at the      floorplan on the routed slice's
+                                       floorplan, which was the placed slice's          views
+                                       (obstructions from 1.08 um, not 0.709 um)
+16 scan outputs unconstrained, shift   the slice's views were written with test_mode    views keep test_mode free
+                                       held low, so ``scan_out`` had no arc
+20 ports without a buffer              the flow skips outputs that its constraints      a BUFx4 at each ``scan_out``
+                                       hold constant                                    after stitching
+VSS drop 1.669%                        M8 and M9 straps 20 um apart                     10 um apart
+hold -100.9 ps in shift                ``rst_n`` was timed as a clocked input in        both resets bounded as asynchronous
+                                       shift                                            inputs, as in func
+setup -9.2 ps, 55 slew misses          routed and extracted timing 9.5 ps worse than    setup margin 10 ps and slew margin
+                                       the global route's estimate                      20% at global routing
+bench on the netlists                  the sequencer's checks read random state         the bench turns the design's
+                                       before the slices' reset registers load          assertions on after the first reset
+1,886 crossings, 34 structure items    the top's configuration listed none              related clocks, reset crossings,
+                                                                                        allowed AXI bits
+=====================================  ===============================================  ====================================
+
+A first try at arming the sequencer's checks in the RTL kept the slice's netlist
+byte for byte only where the arming was hidden from synthesis, and sign-off's
+design check rejects such a switch (``rtl/tool_switches``), so the RTL is back
+at its frozen version.
+
+The placed top on the routed slice's views (``top-place-6``, commit 2fe7ccc)
+missed setup by 2.3 ps, against 10.7 ps for ``top-place-5``. After the tree
+(``top-cts-5``) the branches spread from -23.0 to +52.7 ps of their clock's
+mean, six buffers went on long branches, repair put in 12,389 hold buffers and
+left -41.8 ps, and setup was +0.4 ps. Global routing (``top-grt-7``, 21 minutes)
+had no overflow. Its repair met the 10 ps setup margin (+10.1 ps), mended 25
+slew nets with 729 buffers, and put in 3,914 hold buffers, but left -26.0 ps
+(-440 ps in all) on ``u_block_buffer/g_launch[0].launch_data[215]/SI``, which
+neither repair had moved.
+
+A second layout at commit ab5ffe4, whose synthesis maps the register arrays
+to flops before the memory passes (so that sign-off's rtl check can pair every
+flop with its RTL register), was built beside it up to global routing:
+``top-place-7`` missed setup by 24.2 ps, ``top-cts-6`` left +0.2 ps of setup and
+-67.4 ps of hold after 11,856 hold buffers, and ``top-grt-8`` met the setup
+margin (+10.2 ps) with no overflow and left -25.9 ps of hold on
+``u_merge/g_lane[3].count[0]/SI`` after 1,955 more. Its detailed routing was not
+started, since it could not have ended within this record.
 
 Checks seen failing on bad input
 --------------------------------
