@@ -15,16 +15,16 @@ dmm_slice,timed_endpoints,25700
 dmm_slice,wire_length_um,270520
 kiamara_dmm,bench_cycles,9902
 kiamara_dmm,bench_vertices_per_cycle,4
-kiamara_dmm,cell_area_um2,10760.7
+kiamara_dmm,cell_area_um2,10793.9
 kiamara_dmm,core_area_um2,79783.9
 kiamara_dmm,die_area_um2,79783.9
-kiamara_dmm,excepted_endpoints,28
-kiamara_dmm,exceptions,9
-kiamara_dmm,hold_slack_ns,-0.100861
-kiamara_dmm,max_delays_ns,4.447
+kiamara_dmm,excepted_endpoints,812
+kiamara_dmm,exceptions,11
+kiamara_dmm,hold_slack_ns,-0.034249
+kiamara_dmm,max_delays_ns,16.447
 kiamara_dmm,period_ns,0.889
-kiamara_dmm,power_mw,145.416
-kiamara_dmm,setup_slack_ns,-0.009205
+kiamara_dmm,power_mw,145.728
+kiamara_dmm,setup_slack_ns,-0.007199
 kiamara_dmm,synth_cells,47561
-kiamara_dmm,timed_endpoints,69692
-kiamara_dmm,wire_length_um,606972
+kiamara_dmm,timed_endpoints,69708
+kiamara_dmm,wire_length_um,605441

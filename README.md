@@ -8,19 +8,21 @@ It is built in ASAP7 for 1.125 GHz as four placed `dmm_slice` partitions and the
 `kiamara_dmm` top level, which holds the 16 KB block buffer, the dispatcher, the
 edge-exchange station, the output merge and the AXI4-Lite registers.
 
-![kiamara_dmm after placement](runs/kiamara_dmm_place.png)
+![kiamara_dmm after routing](runs/kiamara_dmm_route.png)
 
-The top level after detailed placement (run `top-place-2`, commit 50d743a): the
-four slices (blue) in their quadrants, the two block-buffer macros (green) in the
-north and south arms, and the top logic in the cross between them.
+The routed top level (run `top-route-4`, flow files of commit 2fe7ccc): the four
+slices in the corners under the M8 and M9 mesh, the block-buffer macros in the
+north and south arms, and the top logic and its routing in the cross between
+them.
 
-The design is **not signed off**. The slice is signed off on its own: its whole
-run on the routed layout after the scripted ECO (`slice-signoff-4`, commit
-dc19684) ends in `SIGNOFF PASS`. The top has its clock tree and global
-routing (`top-grt-5`, commit b8ca2f8: no overflow, setup +0.03 ps, hold -35.7 ps
-on one scan input before extraction); its detailed routing was under way at
-this commit, and its GDS and whole run on a layout are still to come.
-`signoff/pending` lists every item that a whole run of the top fails.
+The design is **not signed off**. The slice passes its whole run on the routed
+layout (`slice-signoff-6`, commit 2fe7ccc: `SIGNOFF PASS`). The top is routed,
+filled and streamed to GDS by `make top-layout`, and its whole run on that
+layout (`top-signoff-2`) fails only on timing, slew and the RTL comparison:
+setup -7.2 ps on 2 endpoints, hold -34.2 ps at FF on 73 endpoints, 7 pins over
+the slew limit, and the rtl check, which the layout predates a synthesis fix
+for. The flat clock report finds 124.8 ps of skew at SS against 100 ps.
+`signoff/pending` lists every miss with its figure.
 
 ![dmm_slice after routing](runs/dmm_slice_route.png)
 
@@ -38,19 +40,19 @@ made the figure.
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | bench runs on the RTL, both levels | all pass | 11 of 11 at both levels | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| bench on the gate-level netlists | all pass | slice: synthesized and routed netlists pass from three random starts and all ones; top: no final netlist yet | `slice-signoff-4`, dc19684 |
+| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-6`, `top-signoff-2` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | passed (30 of 30, 20 of 20 at 623c8b0) | `top-signoff-0`, 294e092 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passed | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-4`, dc19684 |
-| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-4`, dc19684 |
-| setup / hold slack, top | at least 0 | +0.03 ps / -35.7 ps after repair at global routing, not extracted | runs/README.rst `top-grt-5`, b8ca2f8 |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, SS: 574.3 ps / 552.6 ps at most (top after its tree with placement parasitics, routed slice) | `runs/flat_clocks.txt`, `top-cts-1` with `slice-route-1`, 294e092 |
-| skew across partitions and top | 100 ps at most | flat: 100.5 ps at SS (fails by 0.5 ps), 70.8 ps at FF, on the first top tree; inside a slice 38.1 ps | `runs/flat_clocks.txt` (`top-cts-1`); `slice-signoff-4` |
+| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-6`, 2fe7ccc |
+| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-6`, 2fe7ccc |
+| setup / hold slack, top | at least 0 | setup -7.2 ps at SS (2 endpoints); hold -34.2 ps at FF (73 endpoints), -4.7 ps at SS (2 input ports); 7 pins over the slew limit | `top-signoff-2` (runs/kiamara_dmm_signoff.txt) |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 547.9 ps / 516.9 ps at most | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
+| skew across partitions and top | 100 ps at most | flat, routed: 124.8 ps at SS (fails), 85.9 ps at FF, from the slices' bank read clocks; inside a slice 38.1 ps over its registers | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
 | flat setup / hold, func | at least 0 | SS +2.7 ps / -43.1 ps; FF +212.9 ps / -58.1 ps, all of the misses at the top (slices +11.0 ps and +1.5 ps hold) | `runs/flat_timing.txt`, same inputs |
-| SLVT share of all cells | 25% at most | 10.8% of the cells, 9.4% of the area (slice 14.8%, top 0%) | `runs/slvt_share.txt`, same inputs |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top not measured | `slice-signoff-4`, dc19684 |
-| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks) | `slice-signoff-4`, dc19684 |
+| SLVT share of all cells | 25% at most | 10.95% of the cells, 9.52% of the area (slice 14.8%, top 0%) | `runs/slvt_share.txt` (`top-signoff-2`, `slice-signoff-6`) |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 1.19% (worst rail) | `slice-signoff-6`; `top-signoff-2` |
+| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.7 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-6`; `top-signoff-2` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
 | size, logic cells | 1.5 times the planned cells | slice 36,733 (bar 72,000); top 44,494 (bar 45,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
