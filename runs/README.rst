@@ -38,6 +38,8 @@ slice-signoff-6        slice   2fe7ccc    6_final          +4.1        0        
 top-place-6            top     2fe7ccc    3_place          -2.3        -2.3        -13.1     --        --     --          rebuild and the top's fourth layout
 top-cts-5              top     2fe7ccc    4_cts            +0.4        0           -41.8     --        --     --          rebuild and the top's fourth layout
 top-grt-7              top     2fe7ccc    5_1_grt          +10.1       0           -26.0     0         --     --          rebuild and the top's fourth layout
+top-route-4            top     2fe7ccc    5_route          --          --          --        --        0      --          rebuild and the top's fourth layout
+top-signoff-2          top     2fe7ccc    6_final          -7.2        -7.7        -34.2     --        0      10,794      rebuild and the top's fourth layout
 top-place-7            top     ab5ffe4    3_place          -24.2       -981.4      -12.8     --        --     --          rebuild and the top's fourth layout
 top-cts-6              top     ab5ffe4    4_cts            +0.2        0           -67.4     --        --     --          rebuild and the top's fourth layout
 top-grt-8              top     ab5ffe4    5_1_grt          +10.2       0           -25.9     0         --     --          rebuild and the top's fourth layout
@@ -504,6 +506,45 @@ slew nets with 729 buffers, and put in 3,914 hold buffers, but left -26.0 ps
 (-440 ps in all) on ``u_block_buffer/g_launch[0].launch_data[215]/SI``, which
 neither repair had moved.
 
+Detailed routing of the fourth layout (``top-route-4``, 14 threads) took 1 h 41
+min: 22,928 violations after the first pass, 211 after the fourth, then about a
+hundred for ten passes at the west edge, where the ``req_data`` pins meet the VDD
+straps, and none after the twentieth. It shared the machine with the second
+layout's tree and global routing for most of that time. The flow's own drop
+report gave 1.37% on VDD and 1.30% on VSS.
+
+``top-signoff-2`` is the whole run on that layout (``make top-signoff`` at 6
+threads, 41 minutes, two thirds of it in drc). Routing, antenna, LVS, DRC (no
+marker outside the rules that stock blocks break), the grid, IR drop (1.19%),
+the slice's LEF, the clock slew, crossings, structure, constrained, equiv and
+the bench on both netlists from every start now pass:
+
+=====================  =====================  =====================
+figure                 ``top-signoff-1``      ``top-signoff-2``
+=====================  =====================  =====================
+setup, func SS         -9.2 ps, 6 endpoints   -7.2 ps, 2 endpoints
+hold, func FF          -29.9 ps, 539          -34.2 ps, 73
+hold, shift SS         -100.9 ps              -4.7 ps, 2 (input ports)
+slew over the limit    55 pins                7 pins
+IR drop, worst rail    1.669%                 1.185%
+LVS, macros LEF        1 short, 12 diffs      pass
+gatesim                fails                  passes
+rtl                    fails                  fails (layout predates ab5ffe4)
+power (TT)             145.4 mW               145.7 mW
+cell area              10,761 um2             10,794 um2
+=====================  =====================  =====================
+
+The worst hold path is a scan input, ``u_block_buffer/blk_valid[0]`` QN into
+``g_launch[0].launch_data[215]/SI``, which the repairs after the tree and after
+global routing both left at -26 ps. The worst setup path runs from
+``u_exchange/forwarded[7][1]`` to ``g_consumer[0].station_data[17]``. The flat
+clock report on the routed design gives 547.9 ps of insertion on ``clk`` and
+516.9 ps on ``clk_half`` at SS, but 124.8 ps of skew, from the slices' bank
+read clocks (earliest at 362.8 ps) to their unpack registers; the slice's own
+run counts its registers only. ``scripts/scan_shift.sh top`` on the two routed
+netlists shifts through all 20 chains, and the SLVT share is 10.95% of the
+cells.
+
 A second layout at commit ab5ffe4, whose synthesis maps the register arrays
 to flops before the memory passes (so that sign-off's rtl check can pair every
 flop with its RTL register), was built beside it up to global routing:
@@ -535,9 +576,8 @@ are in the sections above where they were made.
 Not run yet
 -----------
 
-The top has no detailed routing, fill, GDS, extracted timing, IR analysis or
-whole run on a layout. Flat timing and the flat clock report have not been run
-on a routed top. The flat figures above count the kit's unconditional hold
-check on SI in ``func`` too, so part of the top's ``func`` hold misses are
-scan paths; in ``shift`` the reset inputs miss hold at the first stage of both
-reset synchronizers by up to 53.4 ps.
+The second layout (commit ab5ffe4) has no detailed routing, so no routed layout
+has yet passed the rtl check. No hold ECO on a routed top has worked: the one
+try (``top-signoff-1``'s database) failed in detailed routing, and
+``make top-eco`` is not part of ``make top-layout``. Flat timing on the routed
+design is in ``flat_timing.txt`` where it has been run.

@@ -49,7 +49,7 @@ made the figure.
 | setup / hold slack, top | at least 0 | setup -7.2 ps at SS (2 endpoints); hold -34.2 ps at FF (73 endpoints), -4.7 ps at SS (2 input ports); 7 pins over the slew limit | `top-signoff-2` (runs/kiamara_dmm_signoff.txt) |
 | clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 547.9 ps / 516.9 ps at most | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
 | skew across partitions and top | 100 ps at most | flat, routed: 124.8 ps at SS (fails), 85.9 ps at FF, from the slices' bank read clocks; inside a slice 38.1 ps over its registers | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
-| flat setup / hold, func | at least 0 | SS +2.7 ps / -43.1 ps; FF +212.9 ps / -58.1 ps, all of the misses at the top (slices +11.0 ps and +1.5 ps hold) | `runs/flat_timing.txt`, same inputs |
+| flat setup / hold, func | at least 0 | SS -7.2 ps / -1.4 ps; FF +207.7 ps / -34.2 ps at the top; inside `u_slice1` hold -6.3 ps at FF on 5 input registers (slice alone +9.2 ps) | `runs/flat_timing.txt` (`top-signoff-2`, `slice-signoff-6`) |
 | SLVT share of all cells | 25% at most | 10.95% of the cells, 9.52% of the area (slice 14.8%, top 0%) | `runs/slvt_share.txt` (`top-signoff-2`, `slice-signoff-6`) |
 | static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 1.19% (worst rail) | `slice-signoff-6`; `top-signoff-2` |
 | power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.7 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-6`; `top-signoff-2` |
@@ -58,8 +58,10 @@ made the figure.
 | size, logic cells | 1.5 times the planned cells | slice 36,733 (bar 72,000); top 44,494 (bar 45,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
-cells and 1,873 um2 of banks (65.2% of the core); the top is 313.31 x 261.09 um
-(81,802 um2) with the four slices in its corners.
+cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
+309.42 x 257.85 um (79,784 um2) with the four slices in its corners and
+10,794 um2 of its own cells (`top-signoff-2`, 86.7% utilization with the slices
+and macros).
 
 ## Building and testing
 
@@ -101,25 +103,37 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
 
 ## Open items
 
-- The top's detailed routing, fill, GDS, IR drop and whole sign-off run on a
-  layout are not done at this commit. Its clock tree needed 11,620 hold
-  buffers (most on scan shift paths between branches of the tree) and left
-  -59.2 ps on one scan input whose leaf buffer sits at the end of a long wire;
-  the branches under its clock gates still spread from -25 to +35 ps of the
-  mean at SS (runs/README.rst, `top-cts-3`).
-- `scan_en` and `test_mode` were not buffered before global routing at the
-  top, because the functional constraints that the flow reads hold them
-  constant; a hook now builds their trees at the start of global routing
-  (`flow/kiamara_dmm/global_route_pre.tcl`). A flow SDC that leaves them free
-  from placement on, as the slice's does, is the better fix.
-- The bench on the top's synthesized netlist stops at 1 ns from random start
-  seed 1 on a slice RTL assertion that is live before the slice's reset
-  register is loaded (runs/README.rst, whole sign-off runs). Arming the check
-  after the first reset changes the slice's synthesized netlist (the same
-  Yosys run gave a different mapping with the extra register), so it waits for
-  the next full layout of the slice.
-- Flat timing and the flat clock report were run on the routed slice and the
-  top after its first tree with estimated parasitics, not on a routed top.
+- Top timing (`top-signoff-2`): setup -7.2 ps on 2 endpoints in the station,
+  hold -34.2 ps at FF on 73 endpoints (worst a scan input of the block
+  buffer's launch registers that repair after the tree and after global
+  routing could not move), -4.7 ps at SS on 2 input ports, and 7 pins over the
+  slew limit in the dispatcher. A scripted ECO on the routed database is the
+  planned fix; the one try (`flow/kiamara_dmm/eco.tcl`, 2,259 hold buffers)
+  broke detailed routing (399,312 violations, then a crash), so it is not part
+  of the flow.
+- The rtl check fails on the routed top because that layout's synthesis named
+  some flops after the wrong word of a widened register array. Commit ab5ffe4
+  maps the arrays first, and rtl passes on its synthesized and placed top; its
+  layout has been built up to global routing only (`top-grt-8`).
+- Flat timing reads hold inside `u_slice1` at -6.3 ps at FF on 5 input
+  registers fed by the top's `blk_data`, 15.5 ps worse than the slice's own
+  run, which assumes its port budget (`runs/flat_timing.txt`).
+- Flat skew on `clk` is 124.8 ps at SS against 100 ps, between the slices'
+  bank read clocks and their unpack registers (`runs/flat_clocks.txt`). The
+  slice's own run counts registers only, so this shows in the flat report
+  alone.
+- The bench holds the design's own assertions off until the first core reset
+  has been held for its latency, because the slices' reset registers can power
+  up released and the sequencer's checks then read random state.
+- The functional constraints that the top's flow reads hold `scan_en` and
+  `test_mode` constant, so their buffer trees are built by a hook at the start
+  of global routing (`flow/kiamara_dmm/global_route_pre.tcl`). A flow SDC that
+  leaves them free from placement on, as the slice's does, is the better fix.
+- The top's synthesis merges the per-unit reset registers (`dispatch_reset`,
+  `buffer_reset`, `exchange_reset`, `merge_reset`, `counter_reset`) into one
+  flop, and `slice_rst_n[3:0]` into one, against the plan of one register per
+  unit and per slice. Sign-off accepts merged registers; the reset fan-out is
+  not yet reviewed against the plan.
 - Cell counts are over the plan: about 42,500 placed cells per slice against
   24,000 and about 47,600 instances in the top's synthesis against 15,000.
   Sign-off's size check passes both: the slice with 36,733 logic cells against
