@@ -126,8 +126,9 @@ offset      name           access  reset         contents
 
 An access to any other offset, and a write to a read-only register, returns
 ``SLVERR`` and has no effect; such a read returns 0. Every other access returns
-``OKAY``. During a core reset alone the AXI interface keeps working: the error
-counters read 0 and a clear has no effect.
+``OKAY``. During a core reset alone the AXI interface keeps working. The error
+counters clear, and what a read returns during the reset is given in the
+specification's section on registers and resets.
 
 Where accesses and requests meet
 --------------------------------

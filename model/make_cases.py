@@ -22,7 +22,8 @@ OP = {
     "AXI_RESET_OFF": 0x0E, "MEASURE_START": 0x0F, "MEASURE_STOP": 0x10, "WAIT_LANES_STARTED": 0x11,
     "LANE_LOW_OF_TAG": 0x12, "EXPECT_SAME_LANE": 0x13, "EXPECT_NOT_STARTED": 0x14, "WAIT_DONE": 0x15,
     "WATCHDOG": 0x16, "EXPECT_OTHER_LANE": 0x17, "WAIT_FILLS": 0x18, "AXI_HOLD": 0x19, "EXPECT_CREDITLESS": 0x1A, "EXPECT_ACCEPTED": 0x1B,
-    "EXPECT_LATENCY": 0x1C, "TEST_MODE": 0x1D, "EXPECT_READY_EDGE": 0x1E,
+    "EXPECT_LATENCY": 0x1C, "TEST_MODE": 0x1D, "EXPECT_READY_EDGE": 0x1E, "WAIT_ACLK": 0x1F,
+    "EXPECT_READY_FALL": 0x20, "MARK_BEATS": 0x21, "EXPECT_CREDIT_DELAYS": 0x22,
 }
 
 REG_ID = 0x000
@@ -42,6 +43,11 @@ FIRST_VERTEX_AFTER_RELEASE = 6 + 124 + 3 - 2
 # because the reset synchronizer is bypassed
 READY_EDGE = 7
 READY_EDGE_TEST_MODE = READY_EDGE - 2
+
+# counting the first edge that samples a reset low as edge 1, req_ready falls and the error
+# counters clear at edge 4, so a counter read whose address is taken at edge 4 still sees the count
+READY_FALL_EDGE = 4
+COUNTER_CLEAR_EDGE = 4
 
 
 def reg_format(k):
@@ -192,8 +198,8 @@ class Case:
         if wait:
             self.command("WAIT_AXI")
 
-    def axi_read(self, addr, expect, mask=0xFFFFFFFF, resp=OKAY, wait=True):
-        self.command("AXI_READ", addr, expect, mask, resp)
+    def axi_read(self, addr, expect, mask=0xFFFFFFFF, resp=OKAY, wait=True, stall=0):
+        self.command("AXI_READ", addr, expect, mask, resp | (stall << 16))
         if wait:
             self.command("WAIT_AXI")
 
@@ -939,7 +945,163 @@ def saturate():
     return case
 
 
-RUNS = [workload, levels, exchange, strip, stalls, fill, registers, formats, reset_core, reset_axi, saturate]
+def cycle_exact():
+    case = Case("cycle_exact", 1313)
+    case.start()
+    rng = case.rng
+    widths = dm.unpack_widths(dm.RESET_FORMAT)
+    low = (1 << 512) - 1
+
+    # each reset alone from idle
+    case.command("CORE_RESET_ON")
+    case.core_reset_model()
+    case.wait(12)
+    case.command("EXPECT_READY_FALL", READY_FALL_EDGE)
+    case.command("CORE_RESET_OFF")
+    case.command("EXPECT_READY_EDGE", READY_EDGE)
+    case.wait_idle()
+    case.command("AXI_RESET_ON")
+    case.table = [dm.RESET_FORMAT] * 16
+    case.wait(12)
+    case.command("EXPECT_READY_FALL", READY_FALL_EDGE)
+    case.command("AXI_RESET_OFF")
+    case.command("EXPECT_READY_EDGE", READY_EDGE)
+    case.wait_idle()
+
+    # core reset in mid-traffic with room in the queue: a request taken at edge 4 is cleared,
+    # and a fill, a request and a counter read wait for the first cycle after the reset
+    for slot in range(8):
+        case.fill(slot, case.block(widths))
+    case.wait_fills()
+    traffic(case, 6, list(range(8)))
+    case.wait_accepted()
+    case.wait(40)
+    case.command("CORE_RESET_ON", 1)
+    case.wait(READY_FALL_EDGE - 1)
+    case.request(slot=0, level=5)
+    cleared = case.requests
+    case.core_reset_model()
+    case.fill(20, case.block(widths))
+    case.request(slot=20, level=5)
+    case.command("AXI_HOLD")
+    case.axi_read(reg_errors(dm.ERROR_EMPTY_SLOT), 0, wait=False)
+    case.wait(12)
+    case.command("EXPECT_READY_FALL", READY_FALL_EDGE)
+    case.command("EXPECT_ACCEPTED", cleared)
+    case.command("CORE_RESET_OFF")
+    case.command("EXPECT_READY_EDGE", READY_EDGE)
+    case.command("WAIT_AXI")
+    case.wait_idle()
+    case.check_errors()
+
+    # AXI reset in mid-traffic: a request taken at edge 4 keeps the widths from before the
+    # reset; a request presented from edge 5 and a table write presented in the first cycle
+    # after the reset meet, and the write takes effect first
+    wide = [11, 8, 6, 3, 1]
+    narrow = [2, 3, 1, 0, 1]
+    case.set_format(6, wide)
+    for slot in range(10):
+        case.fill(slot, case.block(wide))
+    case.wait_fills()
+    traffic(case, 6, list(range(8)))
+    case.wait_accepted()
+    case.wait(40)
+    case.command("AXI_RESET_ON", 1)
+    case.wait(READY_FALL_EDGE)
+    case.request(slot=1, fmt=6, level=5)
+    kept = case.requests
+    case.table = [dm.RESET_FORMAT] * 16
+    case.axi_write(reg_format(6), dm.pack_widths(narrow), wait=False)
+    case.request(slot=9, fmt=6, level=5)
+    case.wait(12)
+    case.command("EXPECT_READY_FALL", READY_FALL_EDGE)
+    case.command("EXPECT_ACCEPTED", kept)
+    case.command("AXI_RESET_OFF")
+    case.command("EXPECT_READY_EDGE", READY_EDGE)
+    case.command("WAIT_AXI")
+    case.axi_read(reg_format(6), dm.pack_widths(narrow))
+    case.axi_read(reg_format(5), dm.RESET_FORMAT)
+    case.wait_idle()
+    case.check_errors()
+
+    # an error counter read that a core reset meets, with its address taken at edge k of the
+    # reset (0 for an address taken before the reset, whose data is then held through it)
+    steps = {
+        0: ("read", 2, "reset"),
+        1: ("read", 1, "reset"),
+        2: ("read", 0, "reset"),
+        3: (1, "reset", 1, "read"),
+        4: ("reset", 2, "read"),
+        5: (1, "reset", 3, "read"),
+        6: ("reset", 4, "read"),
+    }
+    for k, sequence in steps.items():
+        for n in range(k % 3 + 1):
+            case.request(slot=90 + n, level=0)
+        case.wait_idle()
+        count = case.errors[dm.ERROR_EMPTY_SLOT] if k <= COUNTER_CLEAR_EDGE else 0
+        case.command("WAIT_ACLK")
+        for item in sequence:
+            if item == "read":
+                case.axi_read(reg_errors(dm.ERROR_EMPTY_SLOT), count, wait=False, stall=12 if k == 0 else 0)
+            elif item == "reset":
+                case.command("CORE_RESET_ON")
+                case.core_reset_model()
+            else:
+                case.wait(item)
+        case.command("WAIT_AXI")
+        if k == 6:
+            case.set_format(9, narrow)
+        case.wait(12)
+        case.command("CORE_RESET_OFF")
+        case.wait_idle()
+    case.fill(21, case.block(narrow))
+    case.request(slot=21, fmt=9, level=5)
+    case.wait_idle()
+    case.check_errors()
+
+    # the orphan check on beat 1 is made when the beat is the oldest in the fill buffer, and an
+    # orphan leaves at once, even while a block read holds the macro port; the request on slot
+    # 30 holds the port in the cycles that start 3 and 4 cycles after the offset 0 beat
+    case.fill(30, case.block(widths))
+    case.wait_fills()
+    delays = {0: (4, 4), 1: (6, 6), 2: (5, 5), 3: (4, 4)}
+    for offset, slot in enumerate(range(40, 44)):
+        block = case.block(widths)
+        case.fill_beat(slot, 0, block & low)
+        case.wait_fills()
+        case.request(slot=30, level=0)
+        case.wait(offset)
+        case.command("MARK_BEATS")
+        case.fill_beat(slot, 1, block >> 512)
+        case.fill_beat(slot, 1, rng.getrandbits(512))
+        case.slots[slot] = block
+        case.errors[dm.ERROR_ORPHAN_BEAT] += 1
+        case.command("EXPECT_CREDIT_DELAYS", 2, delays[offset][0] | (delays[offset][1] << 8))
+        case.wait_idle()
+
+    # an orphan behind a beat that the read holds is checked only when it is the oldest
+    block = case.block(widths)
+    case.request(slot=30, level=0)
+    case.wait(1)
+    case.command("MARK_BEATS")
+    case.fill_beat(44, 0, block & low)
+    case.fill_beat(40, 1, rng.getrandbits(512))
+    case.errors[dm.ERROR_ORPHAN_BEAT] += 1
+    case.command("EXPECT_CREDIT_DELAYS", 2, 6 | (6 << 8))
+    case.fill_beat(44, 1, block >> 512)
+    case.slots[44] = block
+    case.wait_idle()
+    for slot in range(40, 45):
+        case.request(slot=slot, level=5)
+    case.wait_idle()
+    case.check_errors()
+    case.finish()
+    return case
+
+
+RUNS = [workload, levels, exchange, strip, stalls, fill, registers, formats, reset_core, reset_axi, saturate,
+        cycle_exact]
 
 
 def main():
