@@ -1,4 +1,5 @@
 -include flow/kiamara_dmm.mk
+-include flow/handoff.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4

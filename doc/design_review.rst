@@ -14,7 +14,7 @@ First review
 =====  ========  ======================================================  ============================================================  ==========================================
 id     severity  failing case                                            fix                                                           covered by
 =====  ========  ======================================================  ============================================================  ==========================================
-DR-1   high      Eight level-5 requests from idle. A slice's second      Two block stores and two descriptor stores per slice, one     ``+test=burst``
+DR-1   high      Eight level-5 requests from idle. A slice's second      Two block stores and two descriptor stores per slice, one     ``+test=levels``
                  credit lets a new block and descriptor land while the   per credit.
                  first request still streams from the only store, so
                  its micro-vertices come out wrong with valid tags.
@@ -22,7 +22,7 @@ DR-2   high      A strip of nine level-5 requests from idle. Short       The sta
                  links between producer and consumer make each           producing request, so a producer never waits for its
                  request stop inside a level waiting on the next one,    consumer to be placed or to start. The list of waits is
                  and the ninth waits for a credit held by the fifth.     restated with every wait.
-DR-3   high      A producer with no successor stalls forever. Pairs      Producers write into the station without waiting. The         ``+test=edges``
+DR-3   high      A producer with no successor stalls forever. Pairs      Producers write into the station without waiting. The         ``+test=exchange``
                  at levels 5/3 or 3/5 wait for vertices that will        dispatcher gives the consumer the forward level
                  never come, and a consumer on its producer's slice      ``min(Lp, Lc)``, the station forwards only those levels,
                  reads stale values.                                     and the consumer decodes the rest from its own block.
@@ -60,7 +60,7 @@ DR-12  high      Three consecutive strip requests land on one slice.     Two who
                  The middle one consumes the first one's edge from the   alternately, so a request never waits for the buffer that
                  slice's only edge buffer and needs the same buffer      it is still consuming.
                  for its own edge, so it waits on itself.
-DR-13  high      A later request's edge vertices fill a slice's four     The station forwards to a slice only for its oldest pending   ``+test=edges``
+DR-13  high      A later request's edge vertices fill a slice's four     The station forwards to a slice only for its oldest pending   ``+test=exchange``
                  ``xi`` entries while an earlier consumer on that slice  consumer, in dispatch order, until that edge is complete.
                  still waits for its own producer.                       ``xi`` credits join the list of waits.
 DR-14  high      The traversal unit cannot see dispatch, so it refills   A ``req_release`` output with the slot, one pulse per         ``+test=fill``
@@ -95,21 +95,26 @@ DR-18  medium    The specification and the interface gave different      Both st
 DR-19  medium    Two fills of one slot interleaved beat by beat leave a  The interface forbids beat 0 of a slot while an earlier fill  a rule on the fabric, in the interface's
                  block made of both, and a stale beat 1 after a core     of that slot is between its beats, and a beat 1 left over     Block fill section; the bench never breaks
                  reset completes a newer fill.                           from before a core reset.                                     it
-DR-20  low       The instant of the orphan check on beat 1 is not        Open: the specification does not state it yet.                none yet
-                 stated, so an error count can depend on read traffic.
+DR-20  low       The instant of the orphan check on beat 1 is not        Closed in the specification (Block buffer pipeline).          ``+test=cycle_exact`` (orphan counts and the
+                 stated, so an error count can depend on read traffic.   Beat 1 is checked when it is the oldest beat in the fill      credit cycle of every beat); it fails on a
+                                                                         buffer, and an orphan leaves at once, so a beat 1 behind      copy whose orphans wait for the macro port
+                                                                         another of its slot is always an orphan.
 DR-21  high      A consumer whose forward level equals its own level     Held for the specification only. The decode already ends      ``+test=exchange``, last segment; it fails
                  can end its decode before its last forwarded vertices   only once every forwarded vertex is taken, and the            on a copy of the slice without the hold
                  arrive, and the late vertex is then taken by the next   specification now says so.
                  consumer on that slice.
-DR-22  medium    The edge at which ``req_ready`` falls, and at which     Open: the interface states only that ``req_ready`` is low     ``+test=reset_axi`` and
-                 the table takes its reset values, after a reset is      during reset; the bench allows 6 and 10 cycles.               ``+test=reset_core`` check the allowances
-                 first sampled low is not given.
+DR-22  medium    The edge at which ``req_ready`` falls, and at which     Closed in the specification (Registers and resets).           ``+test=cycle_exact`` (the falling edge and
+                 the table takes its reset values, after a reset is      Counted from the first edge that samples the reset low,       a request taken at edge 4); every run checks
+                 first sampled low is not given.                         ``req_ready`` falls at edge 4 of either reset and the         ``req_ready`` low after edge 4
+                                                                         table takes its reset values at edge 5.
 DR-23  medium    An 890 ps input budget on ``rst_n`` cannot be met in    Both resets are asynchronous inputs into their                ``signoff run --early`` (constrained,
                  an 889 ps period.                                       synchronizers, bounded by ``set_max_delay`` with a written    exceptions) at both levels, in CI
                                                                          reason.
-DR-24  low       The format table is written on ``clk_half`` at the      Open: the clock tree is not built yet, and it must branch     clock tree run (not made)
-                 west end of the band, while the plan gave ``clk_half``  ``clk_half`` to the west end.
-                 a small tree in the south arm only.
+DR-24  low       The format table is written on ``clk_half`` at the      ``clk_half`` gets a tree of its own over all 384 registers,   the top's clock tree run (``top-cts-5``)
+                 west end of the band, while the plan gave ``clk_half``  the format table at the west end of the band included, and    and the flat clock report
+                 a small tree in the south arm only.                     delay buffers at its port toward the core clock's mean        (``runs/flat_clocks.txt``): 5.3 ps of
+                                                                         arrival. The specification's clock tree section states        skew on ``clk_half`` at SS and FF
+                                                                         the rule.
 DR-25  low       Delivery and release promises are false for requests    The interface excepts requests that a core reset clears.      ``+test=reset_core``
                  that a core reset clears.
 DR-26  low       The list of waits left out a head waiting on a half     The wait is in the list; a half slot is ended only by the     ``+test=fill`` (dispatch between beats)

@@ -621,6 +621,15 @@ buffer or is accepted at the same clock edge. The later fill then completes the
 slot, so two fills of one slot back to back leave the later block and no
 orphan-beat error.
 
+Beat 1 is checked in the first cycle in which it is the oldest beat in the
+fill buffer, against the state of its slot at the start of that cycle. An
+orphan leaves the fill buffer in the cycle of its check, also in cycles 0 and 1
+of a dispatch, and its credit pulses two cycles later. A beat 1 that finds the
+fill buffer empty is therefore checked in cycle ``f + 2``, and only a beat ahead
+of it that waits for the macro port can delay the check. Because an earlier
+beat is written before a later one is checked, a beat 1 that follows another
+beat 1 of its slot is an orphan whatever block reads delay the earlier one.
+
 The read register at the centre takes row ``2s`` of both macros at the end of
 cycle 1 and row ``2s + 1`` at the end of cycle 2. A 256-bit hold register keeps
 bits 511:256 of row ``2s`` for one more cycle. The shared read bus then carries
@@ -699,6 +708,23 @@ per slice (``rst_n`` of the slices). ``req_ready`` rises at the seventh clock
 edge that samples ``rst_n`` high after a core reset, and, after an AXI reset,
 at the fourth core edge after the synchronized AXI reset ends.
 
+The edges of a reset are counted from the first edge that samples it low,
+which is edge 1. For the AXI reset that is an ``s_axi_aclk`` edge, and the
+``clk`` edges are counted from it. With ``test_mode`` low, a core reset takes
+effect at edge 4, which clears the error counters and after which
+``req_ready``, ``mv_valid`` and ``fill_credit`` are low. An AXI reset holds ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` low after edge 3, lowers ``req_ready`` at
+edge 4, and returns the format table, ``s_axi_bvalid`` and ``s_axi_rvalid`` to
+their reset values at edge 5. A request accepted at edge 4 or earlier
+therefore keeps the widths from before the reset.
+
+A core reset alone leaves the AXI slave running. A read returns the register
+as it stood at the ``s_axi_aclk`` edge that accepted its address, and holds
+that data and its response until ``s_axi_rready`` is high, even when a core
+reset starts in between. A read of ``ERRORS[k]`` accepted at edge 4 of a core
+reset or earlier therefore returns the count, and one accepted later in the
+reset returns 0.
+
 Errors
 ------
 
@@ -746,12 +772,43 @@ An AXI reset alone returns the AXI interface and the format table to their
 reset values. Requests already accepted keep their widths. ``req_ready`` is low
 while either domain is in reset.
 
+Size
+----
+
+Sizes are given in sign-off's count of logic cells. The first estimates were
+24,000 cells for a slice and 15,000 for the top. No function was cut and
+nothing was added to bring the design to either figure.
+
+A slice holds about 37,000 logic cells (36,733 in ``slice-signoff-6``). Its
+size comes from what it must hold and compute. It has 5,846 scan flops, 3,072
+of them in the two descriptor stores and two block stores that let a request
+land while the one before it streams, and the position datapath carries the
+base and direction sums of three components through seven stages. A lane is about 260
+cells, so ``LANES`` cannot bring the slice near the first estimate: four lanes
+would save about 1,000 cells and add 62 cycles to a level-5 decode. ``LANES``
+stays at 8.
+
+The top holds about 45,000 to 48,000 cells. Its synthesis gives about 47,600
+(47,561 cells, 44,494 of them logic cells, in ``top-signoff-2``). The top has
+15,956 scan flops, most of them in storage that the function needs:
+
+=========================================  ===========================
+storage                                    bits
+=========================================  ===========================
+station, two whole-edge buffers per slice  8 x 31 x 16 = 3,968
+merge FIFOs and skid registers             4 x (8 + 2) x 96 = 3,840
+request queue with widths                  5 x 468 = 2,340
+block launch registers beside the slices   4 x 256 = 1,024
+fill buffer                                2 x 512 = 1,024
+=========================================  ===========================
+
 Floorplan
 ---------
 
 The slice is 116.64 x 112.86 um. Its first synthesis gave about 4,970 um2 of
 cells besides the eight banks (1,873 um2), and the core is sized so that both
-fill 54% of it at the floorplan. The banks (8.36 x 28 um each) stand along the
+fill 54% of it at the floorplan (12,673 um2 of core). After routing they fill
+65.2% of it (``slice-signoff-6``). The banks (8.36 x 28 um each) stand along the
 south edge in four mirrored pairs. The two banks of a pair face their pins
 toward a shared channel that opens north toward the lanes, and the channel is
 sized for about five hold buffers on every bank input that logic drives. The
@@ -765,9 +822,15 @@ north  descriptor, status and test, micro-vertices, edge exchange
 east   block pins, with ``clk`` at the inner (north-east) corner
 =====  ===================================================================
 
-The top is 313.31 x 261.09 um, which is 1.2:1. The top logic forms a cross: a
-vertical column 77.4 um wide and a horizontal band 32.1 um tall. The slices
-fill the four quadrants, mirrored so that every block and clock pin faces the
+The top's outline follows from the slice and the band. Its height is two
+slice heights and the planned 32 um band, 257.72 um, rounded up to whole
+0.27 um rows, which gives 257.85 um. Its width is 1.2 times that on the
+0.054 um site grid, 309.42 um. The top is therefore 309.42 x 257.85 um
+(79,784 um2). The top logic forms a cross: a vertical column 76.14 um wide (the
+width less two slice widths) and a horizontal band 32.13 um tall. The cross
+covers 27,128 um2 and holds the two block-buffer macros (5,586 um2) and
+10,794 um2 of cells, 60.4% of it, and the die is 86.7% full with the slices
+and macros (``top-signoff-2``). The slices fill the four quadrants, mirrored so that every block and clock pin faces the
 column and every descriptor pin faces the outer end of the band:
 
 =============  =============  ============
@@ -805,7 +868,12 @@ between M8 and M9 a pitch of 0.114 um, because the default via arrays break
 the kit's via spacing rules there.
 
 The 2.5% static drop is shared out as 1.5% for the top, measured to the
-slices' supply pins, and 1.0% inside a slice. For IR analysis a 64x64 bank
+slices' supply pins, and 1.0% inside a slice, since the two drops add. At the
+typical corner's 0.70 V that is 10.5 mV and 7.0 mV. The top takes the larger
+share because its mesh carries the current of all four slices and both macros
+across the die. The routed layouts drop 1.19% on VDD and 1.10% on VSS at the
+top (``top-signoff-2``) and 0.34% and 0.43% in the slice (``slice-signoff-6``),
+1.53% on each rail in all. For IR analysis a 64x64 bank
 counts 1.2 mW and a 256x256 macro 4 mW.
 
 Clock tree
@@ -821,10 +889,35 @@ own mean insertion, taken from its views (306 ps at SS after its tree, 290 ps
 routed), and delay buffers ahead of the branch or of the top's tree bring the
 two means within half a buffer. Each SRAM clock pin joins the register tree's
 leaf within 60 um whose arrival is nearest 30 ps before the registers' mean,
-since its inputs need 50 ps of hold. ``clk_half`` gets its own small tree in
-the south arm, delayed at its port to the mean arrival of ``clk``. Every flop
-and SRAM clock pin must see at most 600 ps of insertion on ``clk`` and 700 ps
-on ``clk_half``, with at most 100 ps of skew across the slices and the top.
+since its inputs need 50 ps of hold.
+
+``clk_half`` gets a tree of its own over all of its 384 registers: the
+AXI4-Lite slave in the south arm and the format table, which it writes, beside
+the dispatcher at the west end of the band. Paths between the two clocks are
+timed in both directions, so delay buffers at the ``s_axi_aclk`` port are added
+while the mean arrival at its registers leads that of ``clk`` by more than
+10 ps.
+
+Every flop and SRAM clock pin must see at most 600 ps of insertion on ``clk``
+and 700 ps on ``clk_half``, with at most 100 ps of skew across the slices and
+the top. The slice's own tree takes its mean insertion, 290 ps at SS, and the
+top's slice branch the rest up to the top's register mean, so that the slice's
+registers share that mean. With the registers' spread held within the 100 ps
+skew, the latest pin lies at most about 50 ps after a mean of at most 550 ps.
+The slice's registers spread 38 ps in its own run. In the top, each branch that
+leads its clock's mean by more than half a buffer gets delay buffers, and
+long branches get a buffer of their own, which left the branches from -23 to
++53 ps of the mean after the tree (``top-cts-5``). The flat clock report of the
+routed design (``runs/flat_clocks.txt``) gives 547.9 ps of insertion on ``clk``
+and 516.9 ps on ``clk_half`` at SS, 124.8 ps of skew on ``clk`` at SS, from the
+slices' bank read clocks to their unpack registers, and 5.3 ps on
+``clk_half``.
+
+Hold is checked at FF and SS with 10 ps of uncertainty. Repair aims 5 ps above
+that: a 15 ps margin put hold buffers on 13,600 scan shift paths and used up
+repair's buffer limit before the input registers were mended. Port budgets
+have a minimum delay of 0 ps from the mean arrival, so the spread of the port
+registers around the mean comes out of their hold slack.
 
 Test
 ----
@@ -835,3 +928,75 @@ Every flop is a scan flop. A slice has four chains and the top four of its own
 gated by ``test_mode``. In ``shift`` mode both clocks carry the 100 MHz tester
 clock. Clock gates are the kit's ICG behind ``dmm_clock_gate``, with the test
 enable on ``scan_en``.
+
+Test plan
+---------
+
+The top-level testbench (``tb/kiamara_dmm_tb.sv``) drives every port of
+``kiamara_dmm``. Each run reads its commands, blocks and expected positions
+from ``tests/cases``, which the reference model writes
+(``python3 model/make_cases.py``), and is named by its ``+test`` argument. The
+bench checks every micro-vertex against the model, the order within each lane,
+the valid/ready rule on the east ports, the order and slots of
+``req_release``, the fill credits and every AXI response. In every run it also
+holds the reset edges of the Registers and resets section: after edge 4 of a
+core reset ``req_ready``, ``mv_valid`` and ``fill_credit`` are low, after edge 4
+of an AXI reset ``req_ready`` is low, after edge 3 no AXI channel is ready, and
+after edge 5 no AXI response is valid. ``req_ready`` stays low for three cycles
+after the later reset ends.
+
+===============  ==========================================================================
+run              cases
+===============  ==========================================================================
+``workload``     sustained level-5 requests on four lanes, which give the throughput
+``levels``       every level with widths 0 to 15 and every shift, eight level-5 requests from idle, first micro-vertex latency
+``exchange``     every pair of produced and consumed edges, unequal levels, chains, unmatched consume marks, pairs on one slice, forwarding to the oldest consumer
+``strip``        strips of producers and consumers from idle and with lanes held low
+``stalls``       random ``mv_ready`` at three rates
+``fill``         empty slots, refills, two fills of one slot, a refill under a queued request, dispatch between two beats, orphan and creditless beats, a core reset between two beats
+``formats``      table writes and an AXI reset while requests on the entry wait
+``registers``    every register, responses, strobes, write order, error events, counter clear
+``reset_core``   core resets in mid-traffic with the queue full, in functional and in test mode
+``reset_axi``    AXI resets in mid-traffic with the queue full
+``saturate``     counter saturation and clear
+``cycle_exact``  reset edges, counter reads that a core reset meets, the orphan check and the credit return
+===============  ==========================================================================
+
+The reset cases and the runs that make them:
+
+================================================================  ===============================
+case                                                              runs
+================================================================  ===============================
+core reset alone from idle, ``req_ready`` low after edge 4        ``cycle_exact``
+core reset in mid-traffic with the queue full                     ``reset_core``
+core reset in mid-traffic with room, a request taken at edge 4    ``cycle_exact``
+request in the first cycle after a core reset                     ``reset_core``, ``cycle_exact``
+fill beats at the first credit after a core reset                 ``cycle_exact``
+AXI read in the first cycle after a core reset                    ``reset_core``, ``cycle_exact``
+AXI reset alone from idle, ``req_ready`` low after edge 4         ``cycle_exact``
+AXI reset in mid-traffic with the queue full                      ``reset_axi``, ``formats``
+AXI reset in mid-traffic, a request taken at edge 4               ``cycle_exact``
+request and table read in the first cycle after an AXI reset      ``reset_axi``
+request and table write in the first cycle after an AXI reset     ``cycle_exact``
+``ERRORS`` read with its address at edges 0 to 6 of a core reset  ``cycle_exact``
+``ERRORS`` read held by ``s_axi_rready`` through a core reset     ``cycle_exact``
+core reset between the two beats of a fill                        ``fill``
+``rst_n`` with the synchronizers bypassed in test mode            ``reset_core``
+================================================================  ===============================
+
+In ``cycle_exact`` the request taken at edge 4 of a core reset is cleared, and
+the one taken at edge 4 of an AXI reset is decoded with the widths from before
+the reset. The request that waits through an AXI reset meets a table write made
+in the first cycle after it, and uses the written widths. After every reset
+``req_ready`` must rise at edge 7, counted from the first edge that samples the
+reset high.
+
+For the orphan check, ``cycle_exact`` sends beat 1 of a half slot and a copy of
+it at four offsets around a block read, and one orphan behind a beat that the
+read holds. Each copy must count as an orphan, the slot must keep the first
+beat, and each credit must return exactly as the Block buffer pipeline section
+gives it: 4 cycles after the beat for a beat or orphan that leaves at once, and
+5 or 6 cycles when the read holds the beat or the one ahead of it.
+
+All twelve runs pass on the RTL, and no case of this plan is a known miss. A
+case whose run fails stays in these tables with the failure noted beside it.
