@@ -143,7 +143,7 @@ top-signoff:
 
 # every level from its RTL to GDS, then each level's whole run and the project's own
 # checks; a failing step doesn't stop the ones after it
-SIGNOFF_STEPS := slice-signoff top-signoff scan-shift-slice scan-shift-top flat-timing flat-clocks slvt-share
+SIGNOFF_STEPS := slice-signoff top-signoff scan-shift-slice scan-shift-top xcheck flat-timing flat-clocks slvt-share
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-final
