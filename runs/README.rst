@@ -43,6 +43,10 @@ top-signoff-2          top     2fe7ccc    6_final          -7.2        -7.7     
 top-place-7            top     ab5ffe4    3_place          -24.2       -981.4      -12.8     --        --     --          rebuild and the top's fourth layout
 top-cts-6              top     ab5ffe4    4_cts            +0.2        0           -67.4     --        --     --          rebuild and the top's fourth layout
 top-grt-8              top     ab5ffe4    5_1_grt          +10.2       0           -25.9     0         --     --          rebuild and the top's fourth layout
+top-place-8            top     b83f3db    3_place          -15.2       -153.6      -13.3     --        --     --          closure pass on the top's tree and chains
+top-cts-7              top     b83f3db    4_cts            +0.0        0           +5.0      --        --     --          closure pass on the top's tree and chains
+top-grt-9              top     b83f3db    5_1_grt          +10.2       0           +5.0      0         --     --          closure pass on the top's tree and chains
+top-eco-2              top     2228485    5_4_eco          +4.9        --          --        --        --     --          closure pass on the top's tree and chains
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -554,6 +558,63 @@ margin (+10.2 ps) with no overflow and left -25.9 ps of hold on
 ``u_merge/g_lane[3].count[0]/SI`` after 1,955 more. Its detailed routing was not
 started, since it could not have ended within this record.
 
+Closure pass on the top's tree and chains
+-----------------------------------------
+
+After the tree of ``top-cts-5`` repair found 12,632 hold endpoints, put in
+12,389 buffers and stopped at -41.8 ps (RSZ-0064), and the worst endpoints of
+``top-signoff-2`` were scan inputs. Reading those paths gave the cause. The
+top's chains were stitched by location alone, in rows of 5 um across the die,
+so almost every hop of a chain went from one clock gate's branch to another.
+After the tree those branches spread from -23.0 to +52.7 ps around their
+clock's mean, and a shift path is a QN wired straight to the next SI, so every
+hop into a late branch missed hold by up to the spread. The worst one
+(``blk_valid[0]`` into ``g_launch[0].launch_data[215]/SI``) was launched at
+240.0 ps and captured at 322.7 ps at FF, behind a long-branch buffer.
+
+Four changes went into the next layout (commits 49f7e3d and b83f3db):
+
+- The chains now visit the flops of one clock net together (330 groups on
+  ``clk``, one on ``clk_half``), the groups in rows of 20 um by their centres
+  and the flops in rows of 5 um within a group, so a chain crosses branches
+  about once a group.
+- The flow reads ``flow/kiamara_dmm/kiamara_dmm.sdc``, which lifts the case
+  analysis on ``scan_en`` and ``test_mode`` and times only their hold, and the
+  scan outputs and the reset bypass for hold only. Their nets are buffered
+  from placement on and the hook at global routing that built their trees is
+  gone. The first try without the last two exceptions left the scan outputs
+  and the reset bypass at -440 ps of setup after the tree, and repair spent
+  its passes there.
+- Synthesis keeps the five unit reset registers and the four ``slice_rst_n``
+  bits as nine flops (``flow/kiamara_dmm/keep_flops.v``).
+- Repair aims a fifth under the slew and capacitance limits from placement on.
+
+=================  ================  ================
+figure             ``top-cts-5``     ``top-cts-7``
+=================  ================  ================
+hold endpoints     12,632            4,825
+hold buffers       12,389            7,252
+setup after tree   +0.4 ps           +0.0 ps
+hold after tree    -41.8 ps          +5.0 ps
+=================  ================  ================
+
+Global routing (``top-grt-9``) met both margins, +10.2 ps of setup and +5.0 ps
+of hold, with no overflow. Its hold repair found 803 endpoints and put in 123
+buffers, but took 68 minutes, most of it on ``u_merge`` input registers fed by
+the slices. The tree itself did not change: its branches still spread from
+-24.4 to +42.4 ps of the mean after the delay buffers.
+
+The ECO stage (``flow/kiamara_dmm/eco.tcl``, ``make top-eco``) was rewritten
+and tried on the routed database of ``top-signoff-2`` (``top-eco-2``). With
+parasitics extracted for both corners it found setup at -7.2 ps and hold at
+-34.2 ps, as sign-off did. Repair sized one cell and swapped one pin's inputs
+(setup +4.9 ps), buffered the slew nets, and 104 buffers went ahead of the 78
+hold endpoints under 1 ps. Its routing was stopped to give the memory to the
+next layout's detailed routing, so the stage has not yet routed clean. Shift
+mode is not timed in the stage, because OpenSTA passes no clock edge through a
+clock gate whose test enable is held high; the scan inputs keep their hold
+checks in the functional mode.
+
 Checks seen failing on bad input
 --------------------------------
 
@@ -566,6 +627,7 @@ check                          bad input                                        
 ``scripts/flat_timing.sh``     ``tests/cases/flat_short_period.sdc``            FAIL, setup -428.6 ps (placed netlists, no parasitics)
 ``scripts/clock_report.tcl``   ``tests/cases/clock_slice_latency.tcl``          FAIL, ``u_slice2`` insertion 989.4 ps (trial top tree)
 ``scripts/slvt_share.py``      ``tests/cases/slvt_rvt_to_slvt.sed``             FAIL, 61.1% of the cells SLVT
+``make handoff-bad``           four slice views truncated to half               read-back fails on LEF, Liberty, GDS, SPEF
 =============================  ===============================================  ==========================================
 
 The flat timing, clock report and SLVT runs used the placed top and the slice
