@@ -6,29 +6,16 @@ displacements of a requested subdivision level (up to level 5, 561 micro-vertice
 and streams the micro-vertex positions to the intersection unit, four per cycle.
 It is built in ASAP7 for 1.125 GHz as four placed `dmm_slice` partitions and the
 `kiamara_dmm` top level, which holds the 16 KB block buffer, the dispatcher, the
-edge-exchange station, the output merge and the AXI4-Lite registers.
+edge-exchange station, the output merge and the AXI4-Lite registers. The
+specification, the interface and the integration notes are in `doc/`, and
+`runs/` keeps the table of runs and a record of each run that decided something.
 
 ![kiamara_dmm after routing](runs/kiamara_dmm_route.png)
 
-The routed top level (run `top-route-4`, flow files of commit 2fe7ccc): the four
-slices in the corners under the M8 and M9 mesh, the block-buffer macros in the
-north and south arms, and the top logic and its routing in the cross between
-them.
-
-The design is **not signed off**. The slice passes its whole run on the routed
-layout (`slice-signoff-6`, commit 2fe7ccc: `SIGNOFF PASS`). The top is routed,
-filled and streamed to GDS by `make top-layout`, and its whole run on that
-layout (`top-signoff-2`) fails only on timing, slew and the RTL comparison:
-setup -7.2 ps on 2 endpoints, hold -34.2 ps at FF on 73 endpoints, 7 pins over
-the slew limit, and the rtl check, which the layout predates a synthesis fix
-for. The flat clock report finds 124.8 ps of skew at SS against 100 ps.
-`signoff/pending` lists every miss with its figure.
-
-![dmm_slice after routing](runs/dmm_slice_route.png)
-
-The routed slice (run `slice-route-1`, commit 294e092): the eight level-buffer
-banks along the south edge, the unpack and sequencer logic above them, and the
-M5 and M6 straps of the grid.
+The routed top level (run `top-route-4`, flow files of commit 2fe7ccc, drawn by
+`make top-picture` with the supply mesh and the wires hidden): the four slices
+in the corners, the block-buffer macros in the north and south arms, and the
+top's cells in the cross between them.
 
 ## Targets and measured results
 
@@ -63,45 +50,22 @@ cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
 10,794 um2 of its own cells (`top-signoff-2`, 86.7% utilization with the slices
 and macros).
 
-## Building and testing
+## Status
 
-The project needs the tools of the machine's EDA image: OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3, and the `signoff` command, which is the
-project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
+The design is **not signed off**.
 
-| command | what it does |
-|---|---|
-| `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
-| `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
-| `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
-| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, fill and GDS |
-| `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
-| `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
-| `make flat-timing`, `make flat-clocks`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the SLVT share of all cells, and their bad inputs |
-| `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
-| `python3 tb/dmm_slice_cases.py` | regenerates the cases of the slice-level bench (`tests/cases/slice_*`) |
-| `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
+Closed: the slice passes its whole run on the routed layout (`slice-signoff-6`,
+commit 2fe7ccc: `SIGNOFF PASS`). The top is routed, filled and streamed to GDS
+by `make top-layout`, and its whole run on that layout (`top-signoff-2`) passes
+every check but timing, slew and the RTL comparison. Flat insertion on both
+clocks, the SLVT share, the static drop at both levels, the scan shift through
+all 20 chains and the bench on both levels' netlists pass.
 
-A run of `.ci/run` from a fresh clone with an empty HOME took about 18 minutes
-on 15 cores (commit 3a62220), and passed all 11 steps. `build/` holds every result. It is not committed, and a stage reruns when the
-content of its inputs changes.
-
-## RTL freeze
-
-The RTL is frozen at commit ba41f51 (`rtl/` has not changed since). The bench
-reaches sign-off's 90% of lines and branches at both levels, and CI checks it
-in every run (`signoff run --only coverage` inside `make ci`). A later change
-to `rtl/` needs a reason from a report, a review finding or a failing test,
-named in its commit message.
-
-## Documents
-
-The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and the
-design review table (`doc/design_review.rst`) are written as a reference manual.
-`runs/` keeps the table of runs and a record of each run that decided something.
-
-## Open items
+Open: the top's run fails on setup -7.2 ps on 2 endpoints, hold -34.2 ps at FF
+on 73 endpoints, 7 pins over the slew limit, and the rtl check, which the
+layout predates a synthesis fix for. The flat clock report finds 124.8 ps of
+skew at SS against 100 ps. `signoff/pending` lists every miss with its
+figure. The open items in detail:
 
 - Top timing (`top-signoff-2`): setup -7.2 ps on 2 endpoints in the station,
   hold -34.2 ps at FF on 73 endpoints (worst a scan input of the block
@@ -134,8 +98,9 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
   flop, and `slice_rst_n[3:0]` into one, against the plan of one register per
   unit and per slice. Sign-off accepts merged registers; the reset fan-out is
   not yet reviewed against the plan.
-- Cell counts are over the plan: about 42,500 placed cells per slice against
-  24,000 and about 47,600 instances in the top's synthesis against 15,000.
+- Cell counts are over the first estimates: about 42,500 placed cells per
+  slice against 24,000 and about 47,600 instances in the top's synthesis
+  against 15,000 (the specification's Size section gives the corrected plan).
   Sign-off's size check passes both: the slice with 36,733 logic cells against
   72,000, the top with 44,494 against 45,000 (1.5 times the locked 30,000)
   since its synthesis uses `ABC_AREA = 1` (commit 2739dc8). The edge-exchange
@@ -150,3 +115,43 @@ design review table (`doc/design_review.rst`) are written as a reference manual.
   mutant of bank 0, slot 4 that the top's ports cannot reach.
 - Findings of the third design review are in the review table; those marked
   open there are not fixed yet.
+
+## Building and testing
+
+The project needs the tools of the machine's EDA image: OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, Python 3, and the `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
+| `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
+| `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
+| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, fill and GDS |
+| `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
+| `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
+| `make flat-timing`, `make flat-clocks`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the SLVT share of all cells, and their bad inputs |
+| `make handoff`, `make handoff-bad` | every hand-off view in `build/handoff/` from the databases that sign-off judged, each read back by the tool that integration uses (see the integration notes); the second must fail on truncated views |
+| `make top-picture` | the routed top as a 900-pixel picture |
+| `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
+| `python3 tb/dmm_slice_cases.py` | regenerates the cases of the slice-level bench (`tests/cases/slice_*`) |
+| `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
+
+A run of `.ci/run` from a fresh clone with an empty HOME took about 18 minutes
+on 15 cores (commit 3a62220), and passed all 11 steps. `build/` holds every
+result. It is not committed, and a stage reruns when the content of its inputs
+changes.
+
+## RTL freeze
+
+The RTL is frozen at commit ba41f51 (`rtl/` has not changed since). The bench
+reaches sign-off's 90% of lines and branches at both levels, and CI checks it
+in every run (`signoff run --only coverage` inside `make ci`). A later change
+to `rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit message.
+
+## Release 1.0
+
+Release 1.0 is not yet made. It will name the run whose views `make handoff`
+delivers.
