@@ -47,6 +47,8 @@ top-place-8            top     b83f3db    3_place          -15.2       -153.6   
 top-cts-7              top     b83f3db    4_cts            +0.0        0           +5.0      --        --     --          closure pass on the top's tree and chains
 top-grt-9              top     b83f3db    5_1_grt          +10.2       0           +5.0      0         --     --          closure pass on the top's tree and chains
 top-eco-2              top     2228485    5_4_eco          +4.9        --          --        --        --     --          closure pass on the top's tree and chains
+slice-cts-2            slice   2d151ff    4_cts            +0.2        0           +15.0     --        --     --          slice bank clocks and input hold budgets
+slice-signoff-7        slice   2d151ff    6_final          -105.3      --          +10.4     0         0      6,386       slice bank clocks and input hold budgets
 =====================  ======  =========  ===============  ==========  ==========  ========  ========  =====  ==========  =============================
 
 The top's runs use the slice's placed views of the same time. ``top-place-2``
@@ -614,6 +616,98 @@ next layout's detailed routing, so the stage has not yet routed clean. Shift
 mode is not timed in the stage, because OpenSTA passes no clock edge through a
 clock gate whose test enable is held high; the scan inputs keep their hold
 checks in the functional mode.
+
+Slice bank clocks and input hold budgets
+----------------------------------------
+
+The flat clock report of ``top-signoff-2`` with ``slice-signoff-6`` read
+124.8 ps of skew on ``clk`` at SS. Inside each slice the spread was 118.1 ps,
+from the bank read clocks (earliest 362.8 ps) to the unpack registers. The tree
+builder takes the 16 bank clock gates for macros and balances them with the 19
+other gates, each of which has two or three levels of its own tree below it, so
+the bank pins came 70 ps (SS) ahead of the registers' mean in the slice's own
+run. The estimate after the tree hid this: there the gates were still ICGx1,
+whose slow edge put the bank pins 6 ps after the mean, and only the ECO's upsizing
+to ICGx3 took 100 ps off them.
+
+The slice's tree hook now gives the bank gates ICGx3 right after the tree and
+puts BUFx12 delay buffers ahead of each bank's two gates until its clock pins are
+nearest ``DMM_BANK_LEAD`` (35 ps, SS, on placement parasitics) before the
+registers' mean. That took 22 buffers (``slice-cts-2``)::
+
+  clock tree: u_level_buffer/g_half\[0\].g_bank\[0\].u_bank/u_macro clock pins from 251.1 to 317.4 ps, 3 delay buffers
+  clock tree: u_level_buffer/g_half\[1\].g_bank\[3\].u_bank/u_macro clock pins from 265.5 to 308.3 ps, 2 delay buffers
+  clock tree: bank target 317.3 ps, registers' mean 352.0 ps (SS)
+
+Taking the gates off the tree before it is built and joining them to a buffer of
+the register tree afterwards, as the top does for its SRAMs, was tried on the same
+placement and dropped. The tree builder then put 3 delay buffers ahead of the
+register tree instead of 14, which moved the registers' mean insertion by tens
+of ps, and no ungated buffer within 60 um was early enough once the gate's own
+delay was counted.
+
+The input hold budgets were set from the earliest arrival at each port group in
+flat timing at FF (``make flat-clocks`` with a probe of the slice pins, on
+``top-signoff-2`` and ``slice-signoff-6``), less 6 ps: -40 ps on ``blk_*``
+(-33.9 ps measured at ``u_slice1``), -15 ps on ``dsc_*`` (-7.7), -35 ps on the
+edge exchange inputs (-26.2) and -30 ps on ``vtx_credit`` (-22.6). ``rst_n``
+arrived 39.8 ps after the mean and keeps 0.
+
+The first tree with these budgets (``slice-cts-1``) stopped in hold repair with
+RSZ-0060 at 8,774 buffers, the default limit of a fifth of the cells, so the
+hook now allows 30%. ``slice-cts-2`` put in 9,388 hold buffers and met setup
+(+0.16 ps) and the 15 ps hold margin. Global routing had no overflow. The ECO
+stopped twice with DRT-1231 on
+``u_unpack/g_store[0].g_beat[3].block_data[88]$_DFF_P_/SE``, a cell that no
+change was near; its scan enable net (71 pins) kept its wires under the rule for
+large nets. The ECO now routes every net of the cells listed for DRT-1231 again,
+and then ended with no violation.
+
+=====================================  ====================  ====================
+figure                                 ``slice-signoff-6``   ``slice-signoff-7``
+=====================================  ====================  ====================
+setup WNS, func SS / TT / FF           +4.1 / +220 / +322    -105.3 / +90 / +196
+hold WNS, func SS / TT / FF            +33.5 / +18.6 / +9.2  +36.4 / +19.6 / +10.4
+bank clock pins, SS (slice alone)      232.7 to 247.8 ps     286.1 to 309.4 ps
+registers, SS (slice alone)            290.6 to 338.3 ps     288.3 to 338.7 ps
+bank clock pins, FF (slice alone)      127.6 to 137.5 ps     158.9 to 173.9 ps
+registers, FF (slice alone)            166.9 to 200.2 ps     166.7 to 200.5 ps
+slice spread with banks, SS / FF       105.6 / 72.6 ps       52.6 / 41.6 ps
+read path from a bank, setup SS        +129.9 ps             +92.2 ps
+mean insertion (views) SS / FF / TT    290.4 / 178.1 / 218.8 290.1 / 177.9 / 218.6
+flat slice spread SS / FF              118.1 / 79.8 ps       66.0 / 49.5 ps
+flat skew SS / FF                      124.8 / 85.9 ps       111.7 / 81.7 ps
+flat hold at FF, worst slice           -6.3 ps (u_slice1)    +4.4 ps (u_slice0)
+flat setup at SS, slices               +4.1 ps               +2.6 ps
+=====================================  ====================  ====================
+
+Arrivals are the mean of early and late arrival, as in the flat clock report.
+The flat figures take the top of ``top-signoff-2``, whose tree was balanced to
+the old slice views. The flat skew at SS now runs from a block-buffer launch
+register of the top (401.4 ps) to an unpack register of ``u_slice0`` (513.1 ps),
+and the top alone spans 110.1 ps, so the limit of 100 ps can't be met from the
+slice. At FF it runs from the top's SRAM clock (241.3 ps).
+
+``slice-signoff-7`` ends in ``SIGNOFF FAIL``. Nine ``blk_data`` inputs miss
+setup at SS by up to 105.3 ps (``blk_data[238]`` to ``blk_data_q[238]``), since
+the -40 ps minimum costs about ten BUFx2 hold buffers on a 400 ps input path,
+each about 50 ps at SS and a fifth of that at FF. Flat timing with the top's
+real launch meets setup in every slice (+2.6 ps) and hold at every slice input
+(+4.4 ps at FF, against -6.3 ps before), so the miss is against the 400 ps
+budget, not the assembled design. The budgets of -40 ps minimum
+and 400 ps maximum don't fit the slice's input path as it stands; the top's
+launch registers, clocked 34 ps ahead of the slice's registers, are the other
+side of the same miss. ``electrical`` fails on 80 pins of ``u_unpack/net6569``
+(128 pins, BUFx10, 0.431 ns at SS against 0.32 ns), the net that broke the
+limit once before when it was routed again. The LEF of the routed slice differs
+from the previous one in the lower left corner of its 12 obstructions (0.751,
+0.031 against 0.709, 0.037); pins and outline are the same.
+
+The flow of ``slice-signoff-7`` stands in commit 2d151ff and was taken back in
+the next commit, so that the slice in the repository is the one that the top's
+fifth layout is built on (``slice-signoff-6``). Both halves of the change stay
+right: the bank balance works, and the measured arrivals are what the top
+delivers. What has to move first is the top's block launch clock.
 
 Checks seen failing on bad input
 --------------------------------
