@@ -663,23 +663,23 @@ change was near; its scan enable net (71 pins) kept its wires under the rule for
 large nets. The ECO now routes every net of the cells listed for DRT-1231 again,
 and then ended with no violation.
 
-=====================================  ====================  ====================
-figure                                 ``slice-signoff-6``   ``slice-signoff-7``
-=====================================  ====================  ====================
-setup WNS, func SS / TT / FF           +4.1 / +220 / +322    -105.3 / +90 / +196
-hold WNS, func SS / TT / FF            +33.5 / +18.6 / +9.2  +36.4 / +19.6 / +10.4
-bank clock pins, SS (slice alone)      232.7 to 247.8 ps     286.1 to 309.4 ps
-registers, SS (slice alone)            290.6 to 338.3 ps     288.3 to 338.7 ps
-bank clock pins, FF (slice alone)      127.6 to 137.5 ps     158.9 to 173.9 ps
-registers, FF (slice alone)            166.9 to 200.2 ps     166.7 to 200.5 ps
-slice spread with banks, SS / FF       105.6 / 72.6 ps       52.6 / 41.6 ps
-read path from a bank, setup SS        +129.9 ps             +92.2 ps
-mean insertion (views) SS / FF / TT    290.4 / 178.1 / 218.8 290.1 / 177.9 / 218.6
-flat slice spread SS / FF              118.1 / 79.8 ps       66.0 / 49.5 ps
-flat skew SS / FF                      124.8 / 85.9 ps       111.7 / 81.7 ps
-flat hold at FF, worst slice           -6.3 ps (u_slice1)    +4.4 ps (u_slice0)
-flat setup at SS, slices               +4.1 ps               +2.6 ps
-=====================================  ====================  ====================
+=====================================  =====================  ====================
+figure                                 ``slice-signoff-6``    ``slice-signoff-7``
+=====================================  =====================  ====================
+setup WNS, func SS / TT / FF           +4.1 / +220 / +322     -105.3 / +90 / +196
+hold WNS, func SS / TT / FF            +33.5 / +18.6 / +9.2   +36.4 / +19.6 / +10.4
+bank clock pins, SS (slice alone)      232.7 to 247.8 ps      286.1 to 309.4 ps
+registers, SS (slice alone)            290.6 to 338.3 ps      288.3 to 338.7 ps
+bank clock pins, FF (slice alone)      127.6 to 137.5 ps      158.9 to 173.9 ps
+registers, FF (slice alone)            166.9 to 200.2 ps      166.7 to 200.5 ps
+slice spread with banks, SS / FF       105.6 / 72.6 ps        52.6 / 41.6 ps
+read path from a bank, setup SS        +129.9 ps              +92.2 ps
+mean insertion (views) SS / FF / TT    290.4 / 178.1 / 218.8  290.1 / 177.9 / 218.6
+flat slice spread SS / FF              118.1 / 79.8 ps        66.0 / 49.5 ps
+flat skew SS / FF                      124.8 / 85.9 ps        111.7 / 81.7 ps
+flat hold at FF, worst slice           -6.3 ps (u_slice1)     +4.4 ps (u_slice0)
+flat setup at SS, slices               +4.1 ps                +2.6 ps
+=====================================  =====================  ====================
 
 Arrivals are the mean of early and late arrival, as in the flat clock report.
 The flat figures take the top of ``top-signoff-2``, whose tree was balanced to
