@@ -173,33 +173,44 @@ block            east   M4     ``blk_data[0..255]`` from the south,            2
                                ``blk_valid``                                                                             slice's block pins
 clock            east   M4     ``clk``                                         111.37           --          --           at the inner corner, where the top's
                                                                                                                          slice branch ends
-**input hold**   --     --     every input group                               --               **to be     --           **to be recorded**
                                                                                                 recorded**
 ===============  =====  =====  ==============================================  ===============  ==========  ===========  ===========================================
 
 The minimum of 0 ps on an input counts as if the top's launch register were
 clocked at the mean arrival and its data reached the pin at once, and the
 minimum of 0 ps on an output as if the top's capture register were clocked at
-the mean arrival and needed no hold time. The row marked for the input hold
-budget replaces the minimum on inputs once its change is recorded. Flat timing
-of the routed design (``runs/flat_timing.txt``, ``top-signoff-2`` with
-``slice-signoff-6``) reads -6.3 ps of hold at FF on five input registers of
-``u_slice1`` fed by ``blk_data``, 15.5 ps worse than the slice's own run.
+the mean arrival and needed no hold time. The top does not yet meet the input
+minimum everywhere. Flat timing of the routed design (``runs/flat_timing.txt``,
+``top-signoff-2`` with ``slice-signoff-6``) reads -6.3 ps of hold at FF on five
+input registers of ``u_slice1`` fed by ``blk_data``, which reached the pin
+33.9 ps ahead of the mean arrival. The earliest arrivals of the other groups
+were 7.7 ps (descriptor), 26.2 ps (edge exchange) and 22.6 ps (``vtx_credit``)
+ahead of it. Minimums taken from these arrivals (``slice-signoff-7``) mended flat
+hold but cost 105.3 ps of setup on the block inputs, because the hold buffers
+they need are about five times slower at SS than at FF. The top's block launch
+registers must therefore be clocked later, so that the block data arrives no
+earlier than the mean arrival at the slice, and the minimums stay at 0 ps until
+then.
 
 Budget changes
 ~~~~~~~~~~~~~~
 
-==============  ===================  =========================================  ==========================
-change          budget               reason                                     run that called for it
-==============  ===================  =========================================  ==========================
-first budgets   400 ps max, 0 ps     the split of one cycle between two         none, set from the plan
-                min, every group,    registers given above (commit 50d743a)
-                in and out
-**input hold**  **to be recorded**   **to be recorded**                         **to be recorded**
-==============  ===================  =========================================  ==========================
+=============  ====================  ========================================  =======================
+change         budget                reason                                    run that called for it
+=============  ====================  ========================================  =======================
+first budgets  400 ps max, 0 ps      the split of one cycle between two        none, set from the plan
+               min, every group,     registers given above (commit 50d743a)
+               in and out
+input hold     min -40 ps on         earliest arrival at FF in flat timing     flat timing of
+(tried, taken  ``blk_*``, -15 ps     less 6 ps; cost 105.3 ps of setup on the  ``top-signoff-2`` with
+back)          on ``dsc_*``, -35 ps  block inputs (``slice-signoff-7``), so    ``slice-signoff-6``
+               on edge exchange,     the minimums went back to 0 ps
+               -30 ps on
+               ``vtx_credit``
+=============  ====================  ========================================  =======================
 
 No budget changed between the first constraints and the change in the last
-row.
+row, which was taken back.
 
 Clocks
 ------

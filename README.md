@@ -26,11 +26,11 @@ made the figure.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| bench runs on the RTL, both levels | all pass | 11 of 11 at both levels | `slice-signoff-1`, `top-signoff-0`, 294e092 |
+| bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-8`; `signoff run --only bench,coverage,mutants` at 9311d21 |
 | bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-6`, `top-signoff-2` |
-| mutants caught, top | 26 of 30, 14 of 20 in control | passed (30 of 30, 20 of 20 at 623c8b0) | `top-signoff-0`, 294e092 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff run --only bench,coverage,mutants` at 9311d21 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
-| line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passed | `slice-signoff-1`, `top-signoff-0`, 294e092 |
+| line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-1`; 9311d21 |
 | setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-6`, 2fe7ccc |
 | hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-6`, 2fe7ccc |
 | setup / hold slack, top | at least 0 | setup -7.2 ps at SS (2 endpoints); hold -34.2 ps at FF (73 endpoints), -4.7 ps at SS (2 input ports); 7 pins over the slew limit | `top-signoff-2` (runs/kiamara_dmm_signoff.txt) |
@@ -128,7 +128,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
 | `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
 | `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
-| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, fill and GDS |
+| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, the scripted ECO, fill and GDS |
+| `make signoff` | every level from its RTL to GDS, then each level's whole run and the project's own checks (scan shift, four-state reset check, flat timing, flat clocks, SLVT share) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
 | `make flat-timing`, `make flat-clocks`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the SLVT share of all cells, and their bad inputs |
