@@ -54,69 +54,68 @@ and macros).
 
 The design is **not signed off**.
 
-Closed: the slice passes its whole run on the routed layout (`slice-signoff-6`,
-commit 2fe7ccc: `SIGNOFF PASS`). The top is routed, filled and streamed to GDS
-by `make top-layout`, and its whole run on that layout (`top-signoff-2`) passes
-every check but timing, slew and the RTL comparison. Flat insertion on both
-clocks, the SLVT share, the static drop at both levels, the scan shift through
-all 20 chains and the bench on both levels' netlists pass.
+Closed:
 
-Open: the top's run fails on setup -7.2 ps on 2 endpoints, hold -34.2 ps at FF
-on 73 endpoints, 7 pins over the slew limit, and the rtl check, which the
-layout predates a synthesis fix for. The flat clock report finds 124.8 ps of
-skew at SS against 100 ps. `signoff/pending` lists every miss with its
-figure. The open items in detail:
+- The slice passes its whole run (`slice-signoff-8` at commit e1d4238, the
+  layout of `slice-signoff-6`: `SIGNOFF PASS`).
+- The last routed top (`top-signoff-2`) passes every check but timing, slew and
+  the RTL comparison. Flat insertion on both clocks, the SLVT share, the static
+  drop at both levels, the scan shift through all 20 chains, the four-state
+  reset check and the bench on both levels' netlists pass.
+- The bench checks every reset edge exactly, each reset alone and in
+  mid-traffic, accesses in the first cycle after each reset, reads that a core
+  reset meets, and the orphan check (review items DR-20, DR-22 and DR-24 are
+  closed in the specification).
+- `make handoff` builds every hand-off view and reads each back with the tool
+  integration uses.
 
-- Top timing (`top-signoff-2`): setup -7.2 ps on 2 endpoints in the station,
-  hold -34.2 ps at FF on 73 endpoints (worst a scan input of the block
-  buffer's launch registers that repair after the tree and after global
-  routing could not move), -4.7 ps at SS on 2 input ports, and 7 pins over the
-  slew limit in the dispatcher. A scripted ECO on the routed database is the
-  planned fix; the one try (`flow/kiamara_dmm/eco.tcl`, 2,259 hold buffers)
-  broke detailed routing (399,312 violations, then a crash), so it is not part
-  of the flow.
-- The rtl check fails on the routed top because that layout's synthesis named
-  some flops after the wrong word of a widened register array. Commit ab5ffe4
-  maps the arrays first, and rtl passes on its synthesized and placed top; its
-  layout has been built up to global routing only (`top-grt-8`).
-- Flat timing reads hold inside `u_slice1` at -6.3 ps at FF on 5 input
-  registers fed by the top's `blk_data`, 15.5 ps worse than the slice's own
-  run, which assumes its port budget (`runs/flat_timing.txt`).
-- Flat skew on `clk` is 124.8 ps at SS against 100 ps, between the slices'
-  bank read clocks and their unpack registers (`runs/flat_clocks.txt`). The
-  slice's own run counts registers only, so this shows in the flat report
-  alone.
+Open (each in `signoff/pending` with its figure):
+
+- Top timing and slew. In `top-signoff-2` setup misses by 7.2 ps on 2
+  endpoints, hold by 34.2 ps at FF on 73 endpoints and by 4.7 ps at SS on 2
+  input ports, and 7 descriptor-bus pins are over the slew limit. The cause of
+  the hold misses was the chain order: chains stitched by location hopped
+  between clock branches that the tree put up to 76 ps apart. The fifth layout
+  groups each chain by clock branch, leaves `scan_en` and `test_mode` free in
+  the flow, keeps one reset flop per unit and per slice, and repairs slew with a
+  20% margin from placement on. It met +10.2 ps of setup and +5.0 ps of hold at
+  global routing (`top-grt-9`) and was in detailed routing at the end of this
+  record, so it has no sign-off run yet. The ECO stage now in
+  `make top-layout` found 78 hold endpoints on the old layout and mended its
+  setup, but has not yet routed clean.
+- The rtl check fails on `top-signoff-2`, whose layout predates the synthesis
+  fix of ab5ffe4; the fifth layout carries the fix.
+- Flat skew on `clk` is 124.8 ps at SS against 100 ps. Balancing the slice's
+  bank clocks took it to 111.7 ps (`slice-signoff-7`), but the top's own
+  registers spread over 110 ps, so the top's tree must be balanced too.
+- Flat hold inside `u_slice1` is -6.3 ps at FF, because the top's block data
+  arrives 33.9 ps ahead of the slice's mean clock. Slice input minimums taken
+  from that arrival mended it but broke the slice's 400 ps setup budget by
+  105.3 ps, so they went back; the top's block launch registers must be clocked
+  later.
+- Release 1.0 is not made.
+
+Known weaknesses:
+
 - The bench holds the design's own assertions off until the first core reset
   has been held for its latency, because the slices' reset registers can power
   up released and the sequencer's checks then read random state.
-- The functional constraints that the top's flow reads hold `scan_en` and
-  `test_mode` constant, so their buffer trees are built by a hook at the start
-  of global routing (`flow/kiamara_dmm/global_route_pre.tcl`). A flow SDC that
-  leaves them free from placement on, as the slice's does, is the better fix.
-- The top's synthesis merges the per-unit reset registers (`dispatch_reset`,
-  `buffer_reset`, `exchange_reset`, `merge_reset`, `counter_reset`) into one
-  flop, and `slice_rst_n[3:0]` into one, against the plan of one register per
-  unit and per slice. Sign-off accepts merged registers; the reset fan-out is
-  not yet reviewed against the plan.
-- Cell counts are over the first estimates: about 42,500 placed cells per
-  slice against 24,000 and about 47,600 instances in the top's synthesis
-  against 15,000 (the specification's Size section gives the corrected plan).
-  Sign-off's size check passes both: the slice with 36,733 logic cells against
-  72,000, the top with 44,494 against 45,000 (1.5 times the locked 30,000)
-  since its synthesis uses `ABC_AREA = 1` (commit 2739dc8). The edge-exchange
-  station and the merge FIFOs carry most of the top. No function was cut and
-  nothing was added to reach a size.
-- One slice mutant survives: the inverted clock of one bank's write clock
-  gate. The bank then writes half a cycle early, which changes a result only
-  when it reads the word it writes in the same cycle, and the design never
-  does that on this bank (a monitor bound into every bank counted no such
-  cycle in the 11 top-level runs and the 3 slice runs). The slice-level bench
-  `tb/dmm_slice_tb.sv`, which drives `xi` directly, catches the write-mask
-  mutant of bank 0, slot 4 that the top's ports cannot reach.
-- Findings of the third design review are in the review table; those marked
-  open there are not fixed yet.
+- One slice mutant survives the slice's sign-off: the inverted clock of one
+  bank's write clock gate. The bank then writes half a cycle early, which
+  changes a result only when it reads the word it writes in the same cycle,
+  and the design never does that on this bank (a monitor bound into every bank
+  counted no such cycle in the top-level runs and the slice runs).
+- Cell counts are well over the first estimates: about 37,000 logic cells per
+  slice and about 47,600 at the top. The specification's Size section gives
+  the corrected plan and its reasons. No function was cut and nothing was
+  added to reach a size.
+- The ECO stage times the functional mode only. OpenSTA passes no clock edge
+  through a clock gate whose test enable is held high, so shift mode is judged
+  by sign-off alone; the scan inputs keep their hold checks in the functional
+  mode.
 
 ## Building and testing
+
 
 The project needs the tools of the machine's EDA image: OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
