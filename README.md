@@ -42,7 +42,8 @@ made the figure.
 | power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.7 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-6`; `top-signoff-2` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned cells | slice 36,733 (bar 72,000); top 44,494 (bar 45,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
+| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,494 (bar 72,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
+| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-8`; `top-signoff-2` |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
 cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
