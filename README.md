@@ -12,7 +12,7 @@ specification, the interface and the integration notes are in `doc/`, and
 
 ![kiamara_dmm after routing](runs/kiamara_dmm_route.png)
 
-The routed top level (run `top-route-4`, flow files of commit 2fe7ccc, drawn by
+The routed top level (run `top-route-5`, flow files of commit b83f3db, drawn by
 `make top-picture` with the supply mesh and the wires hidden): the four slices
 in the corners, the block-buffer macros in the north and south arms, and the
 top's cells in the cross between them.
@@ -33,7 +33,7 @@ made the figure.
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-1`; 9311d21 |
 | setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-6`, 2fe7ccc |
 | hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-6`, 2fe7ccc |
-| setup / hold slack, top | at least 0 | setup -7.2 ps at SS (2 endpoints); hold -34.2 ps at FF (73 endpoints), -4.7 ps at SS (2 input ports); 7 pins over the slew limit | `top-signoff-2` (runs/kiamara_dmm_signoff.txt) |
+| setup / hold slack, top | at least 0 | setup -7.1 ps at SS (9 input-port endpoints); hold -0.06 ps at FF (1 endpoint); 17 pins over the slew limit (sign-off's timing checks alone; the last whole run, `top-signoff-2`, had -7.2 ps, -34.2 ps on 73 endpoints and 7 pins) | `top-partial-1` on `top-route-5`, b83f3db |
 | clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 547.9 ps / 516.9 ps at most | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
 | skew across partitions and top | 100 ps at most | flat, routed: 124.8 ps at SS (fails), 85.9 ps at FF, from the slices' bank read clocks; inside a slice 38.1 ps over its registers | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
 | flat setup / hold, func | at least 0 | SS -7.2 ps / -1.4 ps; FF +207.7 ps / -34.2 ps at the top; inside `u_slice1` hold -6.3 ps at FF on 5 input registers (slice alone +9.2 ps) | `runs/flat_timing.txt` (`top-signoff-2`, `slice-signoff-6`) |
@@ -59,8 +59,9 @@ Closed:
 
 - The slice passes its whole run (`slice-signoff-8` at commit e1d4238, the
   layout of `slice-signoff-6`: `SIGNOFF PASS`).
-- The last routed top (`top-signoff-2`) passes every check but timing, slew and
-  the RTL comparison. Flat insertion on both clocks, the SLVT share, the static
+- The last whole run of a routed top (`top-signoff-2`) passes every check but
+  timing, slew and the RTL comparison, and the fifth layout passes the RTL
+  comparison (`top-partial-1`). Flat insertion on both clocks, the SLVT share, the static
   drop at both levels, the scan shift through all 20 chains, the four-state
   reset check and the bench on both levels' netlists pass.
 - The bench checks every reset edge exactly, each reset alone and in
@@ -72,20 +73,16 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Top timing and slew. In `top-signoff-2` setup misses by 7.2 ps on 2
-  endpoints, hold by 34.2 ps at FF on 73 endpoints and by 4.7 ps at SS on 2
-  input ports, and 7 descriptor-bus pins are over the slew limit. The cause of
-  the hold misses was the chain order: chains stitched by location hopped
-  between clock branches that the tree put up to 76 ps apart. The fifth layout
-  groups each chain by clock branch, leaves `scan_en` and `test_mode` free in
-  the flow, keeps one reset flop per unit and per slice, and repairs slew with a
-  20% margin from placement on. It met +10.2 ps of setup and +5.0 ps of hold at
-  global routing (`top-grt-9`) and was in detailed routing at the end of this
-  record, so it has no sign-off run yet. The ECO stage now in
-  `make top-layout` found 78 hold endpoints on the old layout and mended its
-  setup, but has not yet routed clean.
-- The rtl check fails on `top-signoff-2`, whose layout predates the synthesis
-  fix of ab5ffe4; the fifth layout carries the fix.
+- Top timing and slew. The fifth layout (`top-route-5`, flow files of b83f3db)
+  is routed clean and passes the rtl check. Sign-off's timing checks alone on
+  it (`top-partial-1`) find setup -7.1 ps on 9 input paths from `fill_data`,
+  hold -0.06 ps on one endpoint, and 17 descriptor-bus pins over the slew
+  limit; its whole run has not been made. The hold misses of `top-signoff-2`
+  (-34.2 ps on 73 endpoints) came from chains that hopped between clock
+  branches up to 76 ps apart; the chains now follow the branches, and
+  `scan_en` and `test_mode` are free in the flow. The scripted ECO
+  (`make top-eco`) mends the timing on the routed database but its detailed
+  routing routes the whole top again, so it is not part of the flow yet.
 - Flat skew on `clk` is 124.8 ps at SS against 100 ps. Balancing the slice's
   bank clocks took it to 111.7 ps (`slice-signoff-7`), but the top's own
   registers spread over 110 ps, so the top's tree must be balanced too.
@@ -110,7 +107,7 @@ Known weaknesses:
   slice and about 47,600 at the top. The specification's Size section gives
   the corrected plan and its reasons. No function was cut and nothing was
   added to reach a size.
-- The ECO stage times the functional mode only. OpenSTA passes no clock edge
+- The ECO stage, not yet in the flow, times the functional mode only. OpenSTA passes no clock edge
   through a clock gate whose test enable is held high, so shift mode is judged
   by sign-off alone; the scan inputs keep their hold checks in the functional
   mode.
@@ -128,7 +125,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
 | `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
 | `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
-| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, the scripted ECO, fill and GDS |
+| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, fill and GDS (`make top-eco`, the scripted ECO, is not part of it yet) |
 | `make signoff` | every level from its RTL to GDS, then each level's whole run and the project's own checks (scan shift, four-state reset check, flat timing, flat clocks, SLVT share) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
