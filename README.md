@@ -76,8 +76,9 @@ Open (each in `signoff/pending` with its figure):
 - Top timing and slew. The fifth layout (`top-route-5`, flow files of b83f3db)
   is routed clean and passes the rtl check. Sign-off's timing checks alone on
   it (`top-partial-1`) find setup -7.1 ps on 9 input paths from `fill_data`,
-  hold -0.06 ps on one endpoint, and 17 descriptor-bus pins over the slew
-  limit; its whole run has not been made. The hold misses of `top-signoff-2`
+  hold -0.06 ps on one endpoint, 17 descriptor-bus pins over the slew
+  limit, and port skew of 46.5 ps against 44.45 ps on 6 fill input registers
+  on a late tree branch; its whole run has not been made. The hold misses of `top-signoff-2`
   (-34.2 ps on 73 endpoints) came from chains that hopped between clock
   branches up to 76 ps apart; the chains now follow the branches, and
   `scan_en` and `test_mode` are free in the flow. The scripted ECO
