@@ -83,6 +83,43 @@ $(eval $(call stage_rule,$(SLICE_WORK)/eco,$(SLICE_ECO_DIGEST),$(SLICE_WORK)/rou
 $(eval $(call stage_rule,$(SLICE_WORK)/final,$(SLICE_FINAL_DIGEST),$(SLICE_WORK)/eco.done,\
   $(SLICE_ORFS_ROUTE) do-finish do-gds))
 
+# kiamara_dmm, the layout's stages on the same scheme, with the routed slice's views
+TOP_STAGES = $(TOP_WORK)/stages
+TOP_CONFIG := flow/kiamara_dmm/config.mk
+TOP_SETTINGS = $(TOP_CORES) $(TOP_BAND_HEIGHT) $(TOP_VT) $(TOP_DONT_USE)
+top_views = $(addprefix $(1)/,dmm_slice.lef dmm_slice_slow.lib dmm_slice_fast.lib dmm_slice_typ.lib \
+  dmm_slice_insertion_slow.txt dmm_slice_insertion_fast.txt dmm_slice_insertion_typ.txt)
+TOP_FLOW_FINAL = $(TOP_FLOW) SLICE_VIEWS=$(SLICE_FINAL_VIEWS)
+TOP_FLOW_TREE = $(TOP_FLOW) SLICE_VIEWS=$(TOP_TREE_VIEWS)
+
+TOP_SYNTH_DIGEST = $(call digest,$(TOP_RTL) $(TOP_CONFIG) flow/kiamara_dmm/synth_canonicalize.tcl \
+  flow/kiamara_dmm/keep_flops.v flow/kiamara_dmm/kiamara_dmm.sdc constraints/kiamara_dmm.func.sdc \
+  $(call top_views,$(SLICE_FINAL_VIEWS))) $(TOP_SETTINGS)
+TOP_PLACE_DIGEST = $(call digest,flow/kiamara_dmm/die.tcl flow/kiamara_dmm/pins.tcl flow/kiamara_dmm/macros.tcl \
+  flow/kiamara_dmm/pdn.tcl flow/common/scan_replace.tcl flow/kiamara_dmm/scan_stitch.tcl)
+TOP_CTS_DIGEST = $(call digest,flow/kiamara_dmm/clock_tree_pre.tcl flow/kiamara_dmm/clock_tree_post.tcl \
+  $(call top_views,$(TOP_TREE_VIEWS))) $(DMM_CLOCK_SPLIT) $(DMM_BRANCH_TARGET)
+TOP_GRT_DIGEST = $(call digest,flow/kiamara_dmm/global_route_pre.tcl) $(TOP_ROUTE_CORES)
+TOP_ECO_DIGEST = $(call digest,flow/kiamara_dmm/eco.tcl)
+TOP_FINAL_DIGEST = $(call digest,flow/kiamara_dmm/layer_rc.tcl \
+  $(SLICE_WORK)/results/asap7/dmm_slice/base/6_final.gds)
+
+$(eval $(call stage_rule,$(TOP_STAGES)/synth,$(TOP_SYNTH_DIGEST),,\
+  $(TOP_FLOW_FINAL) do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage_rule,$(TOP_STAGES)/place,$(TOP_PLACE_DIGEST),$(TOP_STAGES)/synth.done,\
+  $(TOP_FLOW_FINAL) do-floorplan && $(TOP_FLOW_FINAL) do-place && \
+  $(MAKE) -f $(CURDIR)/Makefile top-place-reports SLICE_VIEWS=$(SLICE_FINAL_VIEWS)))
+$(eval $(call stage_rule,$(TOP_STAGES)/cts,$(TOP_CTS_DIGEST),$(TOP_STAGES)/place.done,\
+  $(TOP_FLOW_TREE) do-cts))
+$(eval $(call stage_rule,$(TOP_STAGES)/grt,$(TOP_GRT_DIGEST),$(TOP_STAGES)/cts.done,\
+  $(TOP_FLOW_ROUTE) SLICE_VIEWS=$(TOP_TREE_VIEWS) do-5_1_grt))
+$(eval $(call stage_rule,$(TOP_STAGES)/route,route $(TOP_DETAIL_ROUTE_CORES),$(TOP_STAGES)/grt.done,\
+  $(TOP_FLOW_DETAIL_ROUTE) SLICE_VIEWS=$(TOP_TREE_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage_rule,$(TOP_STAGES)/eco,$(TOP_ECO_DIGEST),$(TOP_STAGES)/route.done,\
+  $(MAKE) -f $(CURDIR)/Makefile top-eco))
+$(eval $(call stage_rule,$(TOP_STAGES)/final,$(TOP_FINAL_DIGEST),$(TOP_STAGES)/eco.done,\
+  $(MAKE) -f $(CURDIR)/Makefile top-final))
+
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final
 .PHONY: slice-check slice-check-bad slice-timing slice-image
 slice-synth: $(SLICE_WORK)/synth.done
