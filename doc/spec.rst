@@ -880,7 +880,8 @@ Clock tree
 ----------
 
 ``clk`` enters at the centre of the south edge and ``s_axi_aclk`` beside it.
-Flops and clock buffers are LVT. The tree builder builds the top's register
+Flops and clock buffers are LVT, except where the ECO on the routed top swaps
+them (see Routed-database ECO below). The tree builder builds the top's register
 tree, with the clock gates and their registers, while the slice and SRAM clock
 pins are held off it. The four slice clock pins, which sit at the inner
 corners, are then driven by a branch of their own from one buffer at the centre
@@ -918,6 +919,21 @@ that: a 15 ps margin put hold buffers on 13,600 scan shift paths and used up
 repair's buffer limit before the input registers were mended. Port budgets
 have a minimum delay of 0 ps from the mean arrival, so the spread of the port
 registers around the mean comes out of their hold slack.
+
+Routed-database ECO
+-------------------
+
+The top's last misses are mended on the routed, filled database, by swaps
+between threshold-voltage twins only, which share footprint and pins, so that no
+wire changes: the detailed router, run again over a routed top to route a few
+changed nets, reports violations on wires that it keeps. The stage swaps RVT
+drivers within 10% of the 320 ps slew limit to LVT; RVT cells on paths with
+less than 3 ps of setup to LVT while the endpoint keeps 2 ps of hold; cells on
+paths with less than 2 ps of hold to RVT while the endpoint keeps 3 ps of setup,
+and the launching register where every cell between is RVT already; and the
+leaf and the delay buffer ahead of port registers that arrive within 8 ps of
+the port-skew bound (the mean plus 5% of the period) to SLVT. It times the
+functional mode; shift mode is left to sign-off.
 
 Test
 ----
