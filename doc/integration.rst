@@ -67,6 +67,11 @@ The views need the following care:
   the ``/`` of their module. A tool that reads the SPEF against the odb must
   set its path divider to ``|`` for the read. Read against the Verilog netlist,
   ``sta`` needs no setting.
+* Both levels use cells of all three threshold voltages of the kit. The top's
+  own flow places LVT and RVT cells, and its routed-database ECO puts eight
+  clock buffers ahead of late fill input registers in SLVT (see the
+  specification, section Routed-database ECO), so reading the top's netlist
+  needs the kit's SLVT Liberty and LEF as well as the slice's.
 * The kit has no layout for the block-buffer macros (``fakeram7_256x256``) or
   the slice's banks (``fakeregfile_64x64``), so these cells are empty in both
   GDS files and the chip must merge the real memory layouts.
@@ -179,11 +184,13 @@ clock            east   M4     ``clk``                                         1
 The minimum of 0 ps on an input counts as if the top's launch register were
 clocked at the mean arrival and its data reached the pin at once, and the
 minimum of 0 ps on an output as if the top's capture register were clocked at
-the mean arrival and needed no hold time. The top does not yet meet the input
-minimum everywhere. Flat timing of the routed design (``runs/flat_timing.txt``,
-``top-signoff-2`` with ``slice-signoff-6``) reads -6.3 ps of hold at FF on five
-input registers of ``u_slice1`` fed by ``blk_data``, which reached the pin
-33.9 ps ahead of the mean arrival. The earliest arrivals of the other groups
+the mean arrival and needed no hold time. Flat timing of the routed design
+(``runs/flat_timing.txt``, ``top-signoff-7`` with ``slice-signoff-8``) holds at
+every slice input: the worst hold inside a slice copy is +4.0 ps at FF, 5.2 ps
+less than the slice's own run. On the earlier fourth layout (``top-signoff-2``)
+it read -6.3 ps at FF on five input registers of ``u_slice1`` fed by
+``blk_data``, which reached the pin 33.9 ps ahead of the mean arrival. The
+earliest arrivals of the other groups
 were 7.7 ps (descriptor), 26.2 ps (edge exchange) and 22.6 ps (``vtx_credit``)
 ahead of it. Minimums taken from these arrivals (``slice-signoff-7``) mended flat
 hold but cost 105.3 ps of setup on the block inputs, because the hold buffers
@@ -225,31 +232,31 @@ carry the 100 MHz tester clock.
 Every budget counts from the mean clock arrival at the block's registers, so
 the traversal and intersection units balance their own trees to the same
 arrival. The flat clock report of the routed design (``runs/flat_clocks.txt``,
-``top-signoff-2`` with ``slice-signoff-6``) measures, over every flop and SRAM
+``top-signoff-7`` with ``slice-signoff-8``) measures, over every flop and SRAM
 clock pin of the top and of the four slices:
 
 ===============  ======  =============  ============  ==========  ==========
 clock            corner  earliest (ps)  latest (ps)   skew (ps)   limit
 ===============  ======  =============  ============  ==========  ==========
-``clk``          SS      362.8          547.9         124.8       600, 100
-``clk``          FF      221.1          343.9         85.9        600, 100
-``clk_half``     SS      451.9          516.9         5.3         700, 100
-``clk_half``     FF      272.7          312.9         5.3         700, 100
+``clk``          SS      357.0          553.5         138.1       600, 100
+``clk``          FF      216.0          339.3         88.8        600, 100
+``clk_half``     SS      468.6          535.0         4.7         700, 100
+``clk_half``     FF      282.1          322.9         4.8         700, 100
 ===============  ======  =============  ============  ==========  ==========
 
 Insertion is the latest arrival and passes at both corners. Skew compares the
 mean of the early and late arrival at each pin. On ``clk`` at SS it misses the
-100 ps limit, from the slices' bank read clocks (earliest 362.8 ps) to their
-unpack registers. The mean arrival at the top's own registers, which the SDC's
+100 ps limit, from the slices' bank read clocks (380.8 ps at the midpoint of
+early and late) to the top's latest registers (519.0 ps). The mean arrival at the top's own registers, which the SDC's
 reference pins stand for, is written with the Liberty views
-(``top/kiamara_dmm_insertion_CORNER.txt``). On the database of
-``top-signoff-2`` it is:
+(``top/kiamara_dmm_insertion_CORNER.txt``). Sign-off measured it on the
+database of ``top-signoff-7`` as:
 
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
 ===============  =========  =========  =========
-``clk``          416.6      319.2      263.3
-``clk_half``     473.9      355.2      288.4
+``clk``          474.9      353.3      285.9
+``clk_half``     501.7      374.3      302.7
 ===============  =========  =========  =========
 
 The slice's own mean insertion is 290.4 ps at SS and 178.1 ps at FF
@@ -336,8 +343,8 @@ the specification's 4 mW for each block-buffer macro and 1.2 mW for each bank
 =========  ===================  ==================  =================  ==================
 rail       top (limit 1.5%)     slice (limit 1.0%)  sum                run
 =========  ===================  ==================  =================  ==================
-``VDD``    1.19% (8.30 mV)      0.34% (2.41 mV)     1.53%              ``top-signoff-2``,
-                                                                       ``slice-signoff-6``
+``VDD``    0.94% (6.55 mV)      0.34% (2.41 mV)     1.28%              ``top-signoff-7``,
+                                                                       ``slice-signoff-8``
 ``VSS``    1.10% (7.73 mV)      0.43% (3.03 mV)     1.53%              as above
 =========  ===================  ==================  =================  ==================
 
@@ -348,8 +355,8 @@ typical-only views:
 ========================================  ============  ===================
 part                                      power (mW)    run
 ========================================  ============  ===================
-whole block                               145.7         ``top-signoff-2``
-four slices and two block-buffer macros   126.8         ``top-signoff-2``
+whole block                               145.8         ``top-signoff-7``
+four slices and two block-buffer macros   126.8         ``top-signoff-7``
 one slice                                 28.1          ``slice-signoff-6``
 eight banks of one slice                  15.3          ``slice-signoff-6``
 ========================================  ============  ===================

@@ -871,9 +871,9 @@ The 2.5% static drop is shared out as 1.5% for the top, measured to the
 slices' supply pins, and 1.0% inside a slice, since the two drops add. At the
 typical corner's 0.70 V that is 10.5 mV and 7.0 mV. The top takes the larger
 share because its mesh carries the current of all four slices and both macros
-across the die. The routed layouts drop 1.19% on VDD and 1.10% on VSS at the
-top (``top-signoff-2``) and 0.34% and 0.43% in the slice (``slice-signoff-6``),
-1.53% on each rail in all. For IR analysis a 64x64 bank
+across the die. The routed layouts drop 0.94% on VDD and 1.10% on VSS at the
+top (``top-signoff-7``) and 0.34% and 0.43% in the slice (``slice-signoff-8``),
+1.28% and 1.53% in all. For IR analysis a 64x64 bank
 counts 1.2 mW and a 256x256 macro 4 mW.
 
 Clock tree
@@ -909,10 +909,11 @@ The slice's registers spread 38 ps in its own run. In the top, each branch that
 leads its clock's mean by more than half a buffer gets delay buffers, and
 long branches get a buffer of their own, which left the branches from -23 to
 +53 ps of the mean after the tree (``top-cts-5``). The flat clock report of the
-routed design (``runs/flat_clocks.txt``) gives 547.9 ps of insertion on ``clk``
-and 516.9 ps on ``clk_half`` at SS, 124.8 ps of skew on ``clk`` at SS, from the
-slices' bank read clocks to their unpack registers, and 5.3 ps on
-``clk_half``.
+routed design (``runs/flat_clocks.txt``, ``top-signoff-7`` with
+``slice-signoff-8``) gives 553.5 ps of insertion on ``clk`` and 535.0 ps on
+``clk_half`` at SS, 138.1 ps of skew on ``clk`` at SS, from the slices' bank
+read clocks to the top's latest registers, which misses the 100 ps limit, and
+4.7 ps on ``clk_half``.
 
 Hold is checked at FF and SS with 10 ps of uncertainty. Repair aims 5 ps above
 that: a 15 ps margin put hold buffers on 13,600 scan shift paths and used up

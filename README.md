@@ -12,10 +12,10 @@ specification, the interface and the integration notes are in `doc/`, and
 
 ![kiamara_dmm after routing](runs/kiamara_dmm_route.png)
 
-The routed top level (run `top-route-5`, flow files of commit b83f3db, drawn by
-`make top-picture` with the supply mesh and the wires hidden): the four slices
-in the corners, the block-buffer macros in the north and south arms, and the
-top's cells in the cross between them.
+The routed top level (run `top-route-5`, the routing of the layout that
+`top-signoff-7` signs off, drawn by `make top-picture` with the supply mesh and
+the wires hidden): the four slices in the corners, the block-buffer macros in
+the north and south arms, and the top's cells in the cross between them.
 
 ## Targets and measured results
 
@@ -27,72 +27,67 @@ made the figure.
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-8`; `signoff run --only bench,coverage,mutants` at 9311d21 |
-| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-6`, `top-signoff-2` |
+| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-8`, `top-signoff-7` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff run --only bench,coverage,mutants` at 9311d21 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-1`; 9311d21 |
-| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-6`, 2fe7ccc |
-| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-6`, 2fe7ccc |
-| setup / hold slack, top | at least 0 | setup -7.1 ps at SS (9 input-port endpoints); hold -0.06 ps at FF (1 endpoint); 17 pins over the slew limit (sign-off's timing checks alone; the last whole run, `top-signoff-2`, had -7.2 ps, -34.2 ps on 73 endpoints and 7 pins) | `top-partial-1` on `top-route-5`, b83f3db |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 547.9 ps / 516.9 ps at most | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
-| skew across partitions and top | 100 ps at most | flat, routed: 124.8 ps at SS (fails), 85.9 ps at FF, from the slices' bank read clocks; inside a slice 38.1 ps over its registers | `runs/flat_clocks.txt` (`top-signoff-2`, `slice-signoff-6`) |
-| flat setup / hold, func | at least 0 | SS -7.2 ps / -1.4 ps; FF +207.7 ps / -34.2 ps at the top; inside `u_slice1` hold -6.3 ps at FF on 5 input registers (slice alone +9.2 ps) | `runs/flat_timing.txt` (`top-signoff-2`, `slice-signoff-6`) |
-| SLVT share of all cells | 25% at most | 10.95% of the cells, 9.52% of the area (slice 14.8%, top 0%) | `runs/slvt_share.txt` (`top-signoff-2`, `slice-signoff-6`) |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 1.19% (worst rail) | `slice-signoff-6`; `top-signoff-2` |
-| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.7 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-6`; `top-signoff-2` |
+| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-8`, e1d4238 |
+| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-8`, e1d4238 |
+| setup / hold slack, top | at least 0 | setup +13.1 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 34.3 ps against 44.45 ps | `top-signoff-7`, fb25282 |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 553.5 ps / 535.0 ps at most | `runs/flat_clocks.txt` (`top-signoff-7`, `slice-signoff-8`) |
+| skew across partitions and top | 100 ps at most | flat, routed: 138.1 ps at SS (fails), 88.8 ps at FF, from the slices' bank read clocks to the top's latest registers | `runs/flat_clocks.txt` (`top-signoff-7`, `slice-signoff-8`) |
+| flat setup / hold, both modes, SS and FF | at least 0 | setup +4.1 ps (inside the slices), hold +2.1 ps (top); inside a slice copy hold +4.0 ps at FF | `runs/flat_timing.txt` (`top-signoff-7`, `slice-signoff-8`) |
+| SLVT share of all cells | 25% at most | 11.31% of the cells, 9.70% of the area (slice 14.83%, top 8 cells) | `runs/slvt_share.txt` (`top-signoff-7`, `slice-signoff-8`) |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 0.94% VDD, 1.10% VSS | `slice-signoff-8`; `top-signoff-7` |
+| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.8 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-8`; `top-signoff-7` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
 | size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,494 (bar 72,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
-| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-8`; `top-signoff-2` |
+| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-8`; `top-signoff-7` |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
 cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
 309.42 x 257.85 um (79,784 um2) with the four slices in its corners and
-10,794 um2 of its own cells (`top-signoff-2`, 86.7% utilization with the slices
+10,156 um2 of its own cells (`top-signoff-7`, 85.9% utilization with the slices
 and macros).
 
 ## Status
 
-The design is **not signed off**.
+Both levels pass sign-off: `dmm_slice` in `slice-signoff-8` (commit e1d4238)
+and `kiamara_dmm` in `top-signoff-7` (commit fb25282), each `SIGNOFF PASS`. The
+project's own flat checks do not all pass yet, so the design as a whole is
+**not signed off**: flat skew on `clk` misses its limit (below).
 
 Closed:
 
-- The slice passes its whole run (`slice-signoff-8` at commit e1d4238, the
-  layout of `slice-signoff-6`: `SIGNOFF PASS`).
-- The last whole run of a routed top (`top-signoff-2`) passes every check but
-  timing, slew and the RTL comparison, and the fifth layout passes the RTL
-  comparison (`top-partial-1`). Flat insertion on both clocks, the SLVT share, the static
-  drop at both levels, the scan shift through all 20 chains, the four-state
-  reset check and the bench on both levels' netlists pass.
+- The top's fifth layout (`top-route-5`) with the routed-database ECO: setup,
+  hold, slew and port skew all pass in sign-off. The ECO swaps cells between
+  threshold-voltage twins only, so no wire changes (the specification's
+  Routed-database ECO section; run records `top-eco-3`, `top-eco-4`).
 - The bench checks every reset edge exactly, each reset alone and in
   mid-traffic, accesses in the first cycle after each reset, reads that a core
   reset meets, and the orphan check (review items DR-20, DR-22 and DR-24 are
   closed in the specification).
+- Flat timing of the routed design in both modes at SS and FF, the SLVT share,
+  the static drop at both levels, the scan shift through all 20 chains and the
+  four-state reset check pass (`top-signoff-7` with `slice-signoff-8`).
 - `make handoff` builds every hand-off view and reads each back with the tool
   integration uses.
+- The top's layout stages rerun only when their inputs change, so that a build
+  cut short goes on from its last finished stage; a clean build from an empty
+  `build/` repeated the fifth layout's floorplan, placement and tree exactly.
 
 Open (each in `signoff/pending` with its figure):
 
-- Top timing and slew. The fifth layout (`top-route-5`, flow files of b83f3db)
-  is routed clean and passes the rtl check. Sign-off's timing checks alone on
-  it (`top-partial-1`) find setup -7.1 ps on 9 input paths from `fill_data`,
-  hold -0.06 ps on one endpoint, 17 descriptor-bus pins over the slew
-  limit, and port skew of 46.5 ps against 44.45 ps on 6 fill input registers
-  on a late tree branch; its whole run has not been made. The hold misses of `top-signoff-2`
-  (-34.2 ps on 73 endpoints) came from chains that hopped between clock
-  branches up to 76 ps apart; the chains now follow the branches, and
-  `scan_en` and `test_mode` are free in the flow. The scripted ECO
-  (`make top-eco`) mends the timing on the routed database but its detailed
-  routing routes the whole top again, so it is not part of the flow yet.
-- Flat skew on `clk` is 124.8 ps at SS against 100 ps. Balancing the slice's
-  bank clocks took it to 111.7 ps (`slice-signoff-7`), but the top's own
-  registers spread over 110 ps, so the top's tree must be balanced too.
-- Flat hold inside `u_slice1` is -6.3 ps at FF, because the top's block data
-  arrives 33.9 ps ahead of the slice's mean clock. Slice input minimums taken
-  from that arrival mended it but broke the slice's 400 ps setup budget by
-  105.3 ps, so they went back; the top's block launch registers must be clocked
-  later.
-- Release 1.0 is not made.
+- Flat skew on `clk` is 138.1 ps at SS against 100 ps, from the slices' bank
+  read clocks (earliest 380.8 ps) to the top's latest registers. The slice's
+  registers alone spread 118 ps, because its bank clocks lead them. Balancing
+  the bank clocks took the flat skew to 111.7 ps (`slice-signoff-7`) but needed
+  input hold minimums that broke the slice's 400 ps input setup budget by
+  105.3 ps, so that flow went back.
+- Release 1.0 is not made: a clean build with `make signoff` takes longer than
+  one session; one started from an empty `build/` at commit RELCOMMIT and goes
+  on in the next session from its last finished stage.
 
 Known weaknesses:
 
@@ -108,10 +103,17 @@ Known weaknesses:
   slice and about 47,600 at the top. The specification's Size section gives
   the corrected plan and its reasons. No function was cut and nothing was
   added to reach a size.
-- The ECO stage, not yet in the flow, times the functional mode only. OpenSTA passes no clock edge
-  through a clock gate whose test enable is held high, so shift mode is judged
-  by sign-off alone; the scan inputs keep their hold checks in the functional
+- The ECO times the functional mode only. OpenSTA passes no clock edge through
+  a clock gate whose test enable is held high, so shift mode is judged by
+  sign-off alone; the scan inputs keep their hold checks in the functional
   mode.
+- The routed-database ECO cannot change wires: the detailed router, run again
+  over the routed top to route a few changed nets, reported up to 913,421
+  violations on wires that it kept (`top-eco-3`). A miss that a Vt swap cannot
+  mend needs the layout built again.
+- The top's hold margin is small: +1.8 ps at FF (`top-signoff-7`), against
+  a flat-timing reading 0.3 ps better; the ECO keeps 2 ps on the paths it
+  touches.
 
 ## Building and testing
 
@@ -126,7 +128,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
 | `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
 | `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
-| `make top-place`, `make top-layout` | the top through detailed placement; then its clock tree, routing, fill and GDS (`make top-eco`, the scripted ECO, is not part of it yet) |
+| `make top-place`, `make top-layout` | the top through detailed placement; then, stage by stage and each only when its inputs changed, its synthesis, placement, clock tree, routing, the scripted ECO (`make top-eco`), fill and GDS |
 | `make signoff` | every level from its RTL to GDS, then each level's whole run and the project's own checks (scan shift, four-state reset check, flat timing, flat clocks, SLVT share) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
@@ -152,5 +154,14 @@ named in its commit message.
 
 ## Release 1.0
 
-Release 1.0 is not yet made. It will name the run whose views `make handoff`
-delivers.
+Release 1.0 is not yet made. Both levels pass sign-off on layouts that the
+committed flow builds (`slice-signoff-8`, `top-signoff-7` at fb25282), but the
+release run, `make signoff` and `make handoff` from a clean checkout with an
+empty `build/` followed by `signoff run --release` at both levels, takes longer
+than one working session (the top's detailed routing alone takes about 2.5
+hours). That run was started from an empty `build/` on 2026-12-23 in a clean
+clone (commit bb63a3e, moved to fb25282 while its slice stages ran; no commit
+between them changes an input of those stages). Its stages rerun only when
+their inputs change, so the next session continues it from its last finished
+stage, then records it here with its commit, each level's verdict and the open
+flat-skew item, and tags it `v1.0`.
