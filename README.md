@@ -63,21 +63,22 @@ Closed:
 - The top's fifth layout (`top-route-5`) with the routed-database ECO: setup,
   hold, slew and port skew all pass in sign-off. The ECO swaps cells between
   threshold-voltage twins only, so no wire changes (the specification's
-  Routed-database ECO section; run records `top-eco-3`, `top-eco-4`).
+  Routed-database ECO section; run records `top-eco-3` to `top-eco-5`).
 - The bench checks every reset edge exactly, each reset alone and in
   mid-traffic, accesses in the first cycle after each reset, reads that a core
   reset meets, and the orphan check (review items DR-20, DR-22 and DR-24 are
   closed in the specification).
 - Flat timing of the routed design in both modes at SS and FF, the SLVT share,
-  the static drop at both levels, the scan shift through all 20 chains and the
-  four-state reset check pass (`top-signoff-7` with `slice-signoff-8`).
+  the static drop at both levels and the scan shift through all 20 chains pass
+  (`top-signoff-7` with `slice-signoff-8`); the four-state reset check of the
+  assembled RTL passes in CI.
 - `make handoff` builds every hand-off view and reads each back with the tool
   integration uses.
 - The top's layout stages rerun only when their inputs change, so that a build
   cut short goes on from its last finished stage; a clean build from an empty
   `build/` repeated the fifth layout's floorplan, placement and tree exactly.
 
-Open (each in `signoff/pending` with its figure):
+Open (the first is the row in `signoff/pending`):
 
 - Flat skew on `clk` is 138.1 ps at SS against 100 ps, from the slices' bank
   read clocks (earliest 380.8 ps) to the top's latest registers. The slice's
@@ -85,9 +86,7 @@ Open (each in `signoff/pending` with its figure):
   the bank clocks took the flat skew to 111.7 ps (`slice-signoff-7`) but needed
   input hold minimums that broke the slice's 400 ps input setup budget by
   105.3 ps, so that flow went back.
-- Release 1.0 is not made: a clean build with `make signoff` takes longer than
-  one session; one started from an empty `build/` at commit RELCOMMIT and goes
-  on in the next session from its last finished stage.
+- Release 1.0 is not made (see Release 1.0 below).
 
 Known weaknesses:
 
