@@ -138,8 +138,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `python3 tb/dmm_slice_cases.py` | regenerates the cases of the slice-level bench (`tests/cases/slice_*`) |
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
 
-A run of `.ci/run` from a fresh clone with an empty HOME took about 18 minutes
-on 15 cores (commit 3a62220), and passed all 11 steps. `build/` holds every
+A run of `.ci/run` from a fresh clone with an empty HOME took about 16 minutes
+on the shared 15 cores (commit 9a60625, 2026-12-23), and passed all 11 steps. `build/` holds every
 result. It is not committed, and a stage reruns when the content of its inputs
 changes.
 
