@@ -154,13 +154,14 @@ named in its commit message.
 ## Release 1.0
 
 Release 1.0 is not yet made. Both levels pass sign-off on layouts that the
-committed flow builds (`slice-signoff-8`, `top-signoff-7` at fb25282), but the
+committed flow builds (`slice-signoff-8`, `top-signoff-7` at fb25282). The
 release run, `make signoff` and `make handoff` from a clean checkout with an
-empty `build/` followed by `signoff run --release` at both levels, takes longer
-than one working session (the top's detailed routing alone takes about 2.5
-hours). That run was started from an empty `build/` on 2026-12-23 in a clean
-clone (commit bb63a3e, moved to fb25282 while its slice stages ran; no commit
-between them changes an input of those stages). Its stages rerun only when
-their inputs change, so the next session continues it from its last finished
-stage, then records it here with its commit, each level's verdict and the open
-flat-skew item, and tags it `v1.0`.
+empty `build/` followed by `signoff run --release` at both levels, takes about
+eight hours on this machine (the top's detailed routing alone about 2.5 hours).
+It was started from an empty `build/` on 2026-12-23 in a clean clone (commit
+bb63a3e, moved to fb25282 while its slice stages ran; no commit between them
+changes an input of those stages) and had finished the top's clock tree when
+this section was written. Its stages rerun only when their inputs change, so a
+later `make signoff` on the same `build/` continues it from its last finished
+stage. The release is then recorded here with its commit, each level's verdict
+and the open flat-skew item, and tagged `v1.0`.
