@@ -225,6 +225,13 @@ flat-clocks:
 slvt-share:
 	scripts/slvt_share.py --top $(SLVT_TOP) --slice $(SLVT_SLICE)
 
+# maps of the top's static drop per rail, from the sign-off run's solver output
+# (runs/kiamara_dmm_ir_vss.png is the worst rail's map, copied from here)
+.PHONY: ir-maps
+ir-maps:
+	for net in VDD VSS; do scripts/ir_map.py --run build/signoff/kiamara_dmm --net $$net --dot 'u_slice[0-3]' \
+	  --out build/ir/kiamara_dmm_$$net.png || exit 1; done
+
 # each check must fail on its bad input
 flat-checks-bad:
 	mkdir -p build/flat
