@@ -1,8 +1,9 @@
 Kiamara-DMM design review
 =========================
 
-The plan was reviewed twice before design work, each time by reviewers who had
-no part in it and were given only the requirements and the plan. They worked
+The plan was reviewed twice before design work, and once more for the changes
+made while the design was built, each time by reviewers who had no part in it
+and were given only the requirements and the plan. They worked
 concrete cases through the plan and reported the faults they could show. Every
 fault below held for the plan as it then stood, and the plan was changed. The
 last column names the testbench run, RTL assertion or flow run that covers the
@@ -35,16 +36,17 @@ DR-5   high      With slice ports registered on both sides, a plain      ``vtx``
 DR-6   high      The arms of the top were shorter than the 84 um block   Slices of about 91 x 88 um, so an arm holds a macro, with     top floorplan run (``make top-floorplan``)
                  buffer macro plus its fill registers.                   the column and band resized to keep 1.2:1.
 DR-7   high      With block launch registers at the centre, about 946    One shared read bus runs up and down the arms to launch       net count across the column edges
-                 signals crossed each column edge, against about         registers at each slice's block pins, leaving about 440       (``scripts/count_band_nets.tcl``), then
+                 signals crossed each column edge, against about         registers at each slice's block pins, leaving about 440       (``make top-band-count``), then
                  1,000 tracks.                                           signals in the band.                                          the top's global route
-DR-8   medium    An AXI reset while requests wait behind zero credits    The widths are looked up when a request is accepted and       ``+test=registers``
+DR-8   medium    An AXI reset while requests wait behind zero credits    The widths are looked up when a request is accepted and       ``+test=formats``
                  resets the format table, and the waiting requests are   travel with it.
                  decoded with the wrong widths.
 DR-9   medium    A read of a slot that is being refilled takes one row   A block read takes both rows in two cycles and is never       ``+test=fill``
                  of the old block and one of the new.                    split by a fill. Slot states hold a request at dispatch
                                                                          between the two beats of a refill.
-DR-10  medium    The clock insertion split assumed an LVT tree while     LVT is named first, so flops and clock buffers are LVT. The   slice clock tree run (not run yet)
-                 the plan named RVT first, breaking the 600 ps limit.    slice's insertion is taken from its own clock tree run.
+DR-10  medium    The clock insertion split assumed an LVT tree while     LVT is named first, so flops and clock buffers are LVT. The   the slice's tree (``slice-route-1``, 290 ps
+                 the plan named RVT first, breaking the 600 ps limit.    slice's insertion is taken from its own clock tree run.       at SS) and the flat clock report
+                                                                                                                                       (``top-signoff-7``, 553.5 ps at SS)
 DR-11  medium    The size ceiling of sign-off is twice the planned       No change to the limit. ``LANES`` is set from the first        runs table, first synthesis of each level
                  cells per level, so a netlist too large to place at     synthesis and the floorplan holds 54%.
                  54% would pass the size check.
@@ -66,11 +68,11 @@ DR-13  high      A later request's edge vertices fill a slice's four     The sta
 DR-14  high      The traversal unit cannot see dispatch, so it refills   A ``req_release`` output with the slot, one pulse per         ``+test=fill``
                  a slot that a queued request still names, and that      accepted request once its block has been read. Refills wait
                  request decodes the new block.                          for the release.
-DR-15  medium    A request accepted into the skid register waits while   The format entry is read at the request handshake and the     ``+test=registers``
+DR-15  medium    A request accepted into the skid register waits while   The format entry is read at the request handshake and the     ``+test=formats``
                  its format entry is rewritten or reset, and is then     widths travel with the request.
                  decoded with the new widths.
 DR-16  medium    A core reset between the two beats of a fill, then      Slots are empty, half or full. Only beat 1 of a half slot     ``+test=fill``
-                 beat 1, marks a slot valid whose first row is stale.    makes it full; an orphan beat 1 is dropped, its credit
+                 beat 1, marks a slot valid whose first row is stale.    makes it full. An orphan beat 1 is dropped, its credit
                                                                          returned and an error counted.
 =====  ========  ======================================================  ============================================================  ==========================================
 
@@ -86,38 +88,38 @@ specification's wording, which was then completed.
 =====  ========  ======================================================  ============================================================  ==========================================
 id     severity  failing case                                            fix                                                           covered by
 =====  ========  ======================================================  ============================================================  ==========================================
-DR-17  high      Beat 0 of a refill enters the fill buffer at the edge   Held for the specification only. The head's slot state        ``+test=fill`` with margins; the same-edge
-                 that loads the head's slot state, which still reads     already takes the next state, including a beat 0 accepted at  timings were swept once in 44 runs outside
-                 full, so the request reads the new row 0 with the old   that edge. The specification now says so.                     the bench, none mixed
+DR-17  high      Beat 0 of a refill enters the fill buffer at the edge   Held for the specification only. The head's slot state        ``+test=fill`` (a refill under a queued
+                 that loads the head's slot state, which still reads     already takes the next state, including a beat 0 accepted at  request, dispatch between two beats)
+                 full, so the request reads the new row 0 with the old   that edge. The specification now says so.
                  row 1.
 DR-18  medium    The specification and the interface gave different      Both state one rule: the old block if beat 0 is accepted at   as DR-17
                  blocks for a refill accepted at the dispatch edge.      or after the edge that loads the dispatch register.
 DR-19  medium    Two fills of one slot interleaved beat by beat leave a  The interface forbids beat 0 of a slot while an earlier fill  a rule on the fabric, in the interface's
-                 block made of both, and a stale beat 1 after a core     of that slot is between its beats, and a beat 1 left over     Block fill section; the bench never breaks
+                 block made of both, and a stale beat 1 after a core     of that slot is between its beats, and a beat 1 left over     Block fill section. The bench never breaks
                  reset completes a newer fill.                           from before a core reset.                                     it
 DR-20  low       The instant of the orphan check on beat 1 is not        Closed in the specification (Block buffer pipeline).          ``+test=cycle_exact`` (orphan counts and the
-                 stated, so an error count can depend on read traffic.   Beat 1 is checked when it is the oldest beat in the fill      credit cycle of every beat); it fails on a
-                                                                         buffer, and an orphan leaves at once, so a beat 1 behind      copy whose orphans wait for the macro port
+                 stated, so an error count can depend on read traffic.   Beat 1 is checked when it is the oldest beat in the fill      credit cycle of every beat)
+                                                                         buffer, and an orphan leaves at once, so a beat 1 behind
                                                                          another of its slot is always an orphan.
-DR-21  high      A consumer whose forward level equals its own level     Held for the specification only. The decode already ends      ``+test=exchange``, last segment; it fails
-                 can end its decode before its last forwarded vertices   only once every forwarded vertex is taken, and the            on a copy of the slice without the hold
-                 arrive, and the late vertex is then taken by the next   specification now says so.
+DR-21  high      A consumer whose forward level equals its own level     Held for the specification only. The decode already ends      ``+test=exchange``, last segment, which
+                 can end its decode before its last forwarded vertices   only once every forwarded vertex is taken, and the            fails on a copy of the slice without the
+                 arrive, and the late vertex is then taken by the next   specification now says so.                                    hold
                  consumer on that slice.
 DR-22  medium    The edge at which ``req_ready`` falls, and at which     Closed in the specification (Registers and resets).           ``+test=cycle_exact`` (the falling edge and
-                 the table takes its reset values, after a reset is      Counted from the first edge that samples the reset low,       a request taken at edge 4); every run checks
+                 the table takes its reset values, after a reset is      Counted from the first edge that samples the reset low,       a request taken at edge 4). Every run checks
                  first sampled low is not given.                         ``req_ready`` falls at edge 4 of either reset and the         ``req_ready`` low after edge 4
                                                                          table takes its reset values at edge 5.
 DR-23  medium    An 890 ps input budget on ``rst_n`` cannot be met in    Both resets are asynchronous inputs into their                ``signoff run --early`` (constrained,
                  an 889 ps period.                                       synchronizers, bounded by ``set_max_delay`` with a written    exceptions) at both levels, in CI
                                                                          reason.
-DR-24  low       The format table is written on ``clk_half`` at the      ``clk_half`` gets a tree of its own over all 384 registers,   the top's clock tree run (``top-cts-5``)
+DR-24  low       The format table is written on ``clk_half`` at the      ``clk_half`` gets a tree of its own over all 384 registers,   the top's clock tree run (``top-cts-7``)
                  west end of the band, while the plan gave ``clk_half``  the format table at the west end of the band included, and    and the flat clock report
-                 a small tree in the south arm only.                     delay buffers at its port toward the core clock's mean        (``runs/flat_clocks.txt``): 5.3 ps of
-                                                                         arrival. The specification's clock tree section states        skew on ``clk_half`` at SS and FF
-                                                                         the rule.
+                 a small tree in the south arm only.                     delay buffers at its port toward the core clock's mean        (``runs/flat_clocks.txt``, ``top-signoff-7``):
+                                                                         arrival. The specification's Clock tree section states        4.7 ps of skew on ``clk_half`` at SS and
+                                                                         the rule.                                                     4.8 ps at FF
 DR-25  low       Delivery and release promises are false for requests    The interface excepts requests that a core reset clears.      ``+test=reset_core``
                  that a core reset clears.
-DR-26  low       The list of waits left out a head waiting on a half     The wait is in the list; a half slot is ended only by the     ``+test=fill`` (dispatch between beats)
+DR-26  low       The list of waits left out a head waiting on a half     The wait is in the list. A half slot is ended only by the     ``+test=fill`` (dispatch between beats)
                  slot.                                                   fabric's beat 1.
 DR-27  low       What AXI accesses do during a core reset alone is not   The interface states that the AXI interface keeps working     ``+test=reset_core`` (STATUS read during
                  given.                                                  and the counters read 0.                                      reset)

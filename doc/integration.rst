@@ -9,7 +9,8 @@ copies of the decode slice ``dmm_slice`` and the top logic in a cross between
 them. Ports, registers and protocols are given in the Kiamara-DMM interface
 document.
 
-The block is not signed off. The figures below name the run that made them,
+The block is not signed off, because the flat clock skew on ``clk`` misses its
+limit (see Clocks). The figures below name the run that made them,
 and those that rest on the kit's typical-only SRAM and register-file views are
 marked as estimates.
 
@@ -17,38 +18,40 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/`` from the routed
-databases of the release run and reads each one back in the tool that
+databases that sign-off judged and reads each one back in the tool that
 integration uses: OpenROAD for LEF, ``sta`` for Liberty, netlists, SPEF and
 SDC, and KLayout for GDS. It fails when a view is missing or its read-back
 gives an error, and for Liberty, netlists, SPEF and SDC also a warning.
 ``build/handoff/readback.txt`` lists the result for
-each view and ``build/handoff/SHA256SUMS`` the checksum of each file.
+each view and ``build/handoff/SHA256SUMS`` the checksum of each file. On the
+databases of ``top-signoff-7`` and ``slice-signoff-8`` all 23 views were built
+and read back without a failure. The release run builds them again from its
+own databases.
 
-==================================  ===============================================================  ===============
+==================================  ===============================================================  ===================
 file                                contents                                                         run
-==================================  ===============================================================  ===============
-``top/kiamara_dmm.gds``             the assembled layout, the slice's layout merged into the top's   the release run
-``top/kiamara_dmm.lef``             abstract with signal pins, supply pins on M9 and obstructions    the release run
+==================================  ===============================================================  ===================
+``top/kiamara_dmm.gds``             the assembled layout, the slice's layout merged into the top's   ``top-signoff-7``
+``top/kiamara_dmm.lef``             abstract with signal pins, supply pins on M9 and obstructions    ``top-signoff-7``
                                     on M1 to M9
-``top/kiamara_dmm_CORNER.lib``      timing model at SS (0.63 V, 100 C), TT and FF                    the release run
-``top/kiamara_dmm.v``               the top's netlist with its scan chains, the slices as            the release run
+``top/kiamara_dmm_CORNER.lib``      timing model at SS (0.63 V, 100 C), TT and FF                    ``top-signoff-7``
+``top/kiamara_dmm.v``               the top's netlist with its scan chains, the slices as            ``top-signoff-7``
                                     ``dmm_slice`` cells
-``top/kiamara_dmm_assembled.v``     the top's netlist followed by the slice's, so that the four      the release run
+``top/kiamara_dmm_assembled.v``     the top's netlist followed by the slice's, so that the four      ``top-signoff-7``
                                     copies link from their netlist
-``top/kiamara_dmm_CORNER.spef``     the top's extracted parasitics at SS, TT and FF                  the release run
-``top/kiamara_dmm_MODE.sdc``        constraints of the functional (``func``) and the scan shift      the release run
+``top/kiamara_dmm_CORNER.spef``     the top's extracted parasitics at SS, TT and FF                  ``top-signoff-7``
+``top/kiamara_dmm_MODE.sdc``        constraints of the functional (``func``) and the scan shift      ``top-signoff-7``
                                     (``shift``) mode
-``slice/dmm_slice.gds``             the slice's layout                                               the release run
-``slice/dmm_slice.lef``             abstract with pins on M4 and M5, supply pins on M6               the release run
-``slice/dmm_slice_CORNER.lib``      timing model at SS, TT and FF, the one the top was timed with    the release run
-``slice/dmm_slice.v``               the slice's netlist with its scan chains                         the release run
-``slice/dmm_slice_CORNER.spef``     the slice's extracted parasitics at SS, TT and FF                the release run
-``slice/dmm_slice_MODE.sdc``        constraints of the ``func`` and ``shift`` modes                  the release run
-==================================  ===============================================================  ===============
+``slice/dmm_slice.gds``             the slice's layout                                               ``slice-signoff-8``
+``slice/dmm_slice.lef``             abstract with pins on M4 and M5, supply pins on M6               ``slice-signoff-8``
+``slice/dmm_slice_CORNER.lib``      timing model at SS, TT and FF, the one the top was timed with    ``slice-signoff-8``
+``slice/dmm_slice.v``               the slice's netlist with its scan chains                         ``slice-signoff-8``
+``slice/dmm_slice_CORNER.spef``     the slice's extracted parasitics at SS, TT and FF                ``slice-signoff-8``
+``slice/dmm_slice_MODE.sdc``        constraints of the ``func`` and ``shift`` modes                  ``slice-signoff-8``
+==================================  ===============================================================  ===================
 
-Sign-off times the functional mode at SS and FF and computes power and IR drop
-at TT, so every corner that it uses has its SPEF. The kit's extraction has one
-corner, and the three SPEF files of a level are the same. A flat analysis reads
+Sign-off times both modes at SS and FF and computes power and IR drop at TT,
+so every corner that it uses has its SPEF. The kit's extraction has one corner, and the three SPEF files of a level are the same. A flat analysis reads
 ``kiamara_dmm_assembled.v``, the top's SPEF and the slice's SPEF once for each
 of ``u_slice0`` to ``u_slice3`` (``read_spef -path``).
 
@@ -87,8 +90,9 @@ Top-level pins
 Pins stand on the die edge, 0.4 um deep, each on a track of its layer. Within a
 group they are spread evenly and alternate between the two layers named. The
 spans are measured along the edge from the south-west corner. Pins sit only
-where the edge belongs to the band (y = 113.86 to 143.99 um) or the column
-(x = 117.64 to 191.78 um), because the slices fill the corners.
+where the edge belongs to the band or the column, because the slices fill the
+corners, and they keep 1 um from the slices (y = 113.86 to 143.99 um and
+x = 117.64 to 191.78 um).
 
 West edge, toward the traversal unit, from south to north:
 
@@ -141,8 +145,9 @@ reset and test  M5, M7  ``rst_n``, ``test_mode``, ``scan_en``,           156.71 
                         ``scan_out[0]`` to ``[19]``
 ==============  ======  ===============================================  ================
 
-Top-level budgets are given with the ports in the interface document. They
-count from the mean clock arrival at the block's registers (see Clocks).
+Top-level budgets are given in the Top-level ports section of the Kiamara-DMM
+interface. They count from the mean clock arrival at the block's registers
+(see Clocks).
 
 Slice pins and budgets
 ----------------------
@@ -178,7 +183,6 @@ block            east   M4     ``blk_data[0..255]`` from the south,            2
                                ``blk_valid``                                                                             slice's block pins
 clock            east   M4     ``clk``                                         111.37           --          --           at the inner corner, where the top's
                                                                                                                          slice branch ends
-                                                                                                recorded**
 ===============  =====  =====  ==============================================  ===============  ==========  ===========  ===========================================
 
 The minimum of 0 ps on an input counts as if the top's launch register were
@@ -194,10 +198,9 @@ earliest arrivals of the other groups
 were 7.7 ps (descriptor), 26.2 ps (edge exchange) and 22.6 ps (``vtx_credit``)
 ahead of it. Minimums taken from these arrivals (``slice-signoff-7``) mended flat
 hold but cost 105.3 ps of setup on the block inputs, because the hold buffers
-they need are about five times slower at SS than at FF. The top's block launch
-registers must therefore be clocked later, so that the block data arrives no
-earlier than the mean arrival at the slice, and the minimums stay at 0 ps until
-then.
+they need are about five times slower at SS than at FF. The fifth layout's tree
+clocks the top's block launch registers later, so flat hold passes with the
+minimums at 0 ps, and they stay at 0 ps.
 
 Budget changes
 ~~~~~~~~~~~~~~
@@ -302,8 +305,8 @@ the tester clock at 100 MHz, and the ports have 2,000 ps in and out. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has 5,191
 flops, so one load takes 5,191 shift cycles (51.9 us). The lengths and
 polarities below were traced from the routed netlists and shifted in
-simulation (``runs/scan_shift_top.txt``, ``top-route-4`` with
-``slice-signoff-6``). An inverted chain delivers the complement of the bit it
+simulation (``runs/scan_shift_top.txt``, ``top-signoff-7`` with
+``slice-signoff-8``). An inverted chain delivers the complement of the bit it
 was given.
 
 =============  ====================  ========  ==============  ==========
@@ -315,12 +318,12 @@ chains         partition             flops     clock           polarity
 3, 7, 11, 15   chain 3 of a slice    1,462     ``clk``         true
 16             top                   5,191     ``clk``         inverted
 17             top                   5,191     ``clk``         inverted
-18             top                   5,190     ``clk``         true
+18             top                   5,189     ``clk``         inverted
 19             top                   384       ``s_axi_aclk``  true
 =============  ====================  ========  ==============  ==========
 
 Chains 4i to 4i+3 are chains 0 to 3 of ``u_slice``\ i. The top's four chains are stitched
-by location after placement and hold 15,956 flops. Every ``scan_out`` is gated
+by location after placement and hold 15,955 flops. Every ``scan_out`` is gated
 by ``test_mode`` and driven by a buffer at its pin.
 
 Power
@@ -348,6 +351,12 @@ rail       top (limit 1.5%)     slice (limit 1.0%)  sum                run
 ``VSS``    1.10% (7.73 mV)      0.43% (3.03 mV)     1.53%              as above
 =========  ===================  ==================  =================  ==================
 
+The worst point of each rail at the top is a slice's supply terminal. The top's
+own cells read at most 7.03 mV (1.00%) on ``VSS``, at the row ends beside the
+east edge of the north block-buffer macro, and 0.63 mV on average. ``make
+ir-maps`` draws each rail from sign-off's solver output, and the map of ``VSS``
+is in the Kiamara-DMM runs, section Static drop map of the top.
+
 The power from the sustained workload (bench ``+test=workload`` on the final
 netlists, TT, extracted parasitics) is an estimate, since the macros have
 typical-only views:
@@ -357,8 +366,8 @@ part                                      power (mW)    run
 ========================================  ============  ===================
 whole block                               145.8         ``top-signoff-7``
 four slices and two block-buffer macros   126.8         ``top-signoff-7``
-one slice                                 28.1          ``slice-signoff-6``
-eight banks of one slice                  15.3          ``slice-signoff-6``
+one slice                                 28.1          ``slice-signoff-8``
+eight banks of one slice                  15.3          ``slice-signoff-8``
 ========================================  ============  ===================
 
 Estimates

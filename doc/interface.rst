@@ -1,10 +1,14 @@
 Kiamara-DMM interface
 =====================
 
-This document gives every port of ``kiamara_dmm`` and of the slice partition
-``dmm_slice``, the AXI4-Lite registers, and the outcome wherever two requests
-can meet on one address or resource. Field layouts of blocks, requests and
-descriptors, and the arithmetic, are in the Kiamara-DMM specification.
+Kiamara-DMM (``kiamara_dmm``) takes decode requests at its west edge and block
+fills at its north edge, delivers micro-vertices at its east edge, and is
+configured through AXI4-Lite registers at its south edge. Its four slice
+partitions are copies of one master, ``dmm_slice``, with one set of ports.
+Wherever two requests can meet on one address or resource, the outcome is given
+below. Field layouts of blocks, requests and descriptors, and the arithmetic,
+are in the Block format, Request and Dispatch sections of the Kiamara-DMM
+specification.
 
 Top-level ports
 ---------------
@@ -29,10 +33,10 @@ port                   dir   width  clock       edge        budget (ps, in and o
 ``mv_ready``           in    4      clk         east        400
 ``mv_data``            out   384    clk         east        400
 ``s_axi_aclk``         in    1      (clock)     south
-``s_axi_aresetn``      in    1      clk_half    south       890
+``s_axi_aresetn``      in    1      clk_half    south       asynchronous, 2,668 to the synchronizer
 ``s_axi_*``            both  --     clk_half    south       890 (AXI4-Lite, listed below)
 ``clk``                in    1      (clock)     south
-``rst_n``              in    1      clk         south       890
+``rst_n``              in    1      clk         south       asynchronous, 1,779 to the synchronizer
 ``test_mode``          in    1      clk         south       890
 ``scan_en``            in    1      clk         south       890
 ``scan_in``            in    20     clk         south       890; 2,000 in shift; bit 19 on clk_half
@@ -125,10 +129,10 @@ offset      name           access  reset         contents
 ==========  =============  ======  ============  ========================================
 
 An access to any other offset, and a write to a read-only register, returns
-``SLVERR`` and has no effect; such a read returns 0. Every other access returns
+``SLVERR`` and has no effect. Such a read returns 0. Every other access returns
 ``OKAY``. During a core reset alone the AXI interface keeps working. The error
 counters clear, and what a read returns during the reset is given in the
-specification's section on registers and resets.
+specification's Registers and resets section.
 
 Where accesses and requests meet
 --------------------------------

@@ -538,7 +538,7 @@ Merge
 Slice ``i`` feeds output lane ``i``. Each lane has an eight-entry FIFO fed by
 ``vtx`` credits and a two-entry skid register at the east edge, so a lane
 delivers one micro-vertex per cycle while ``mv_ready`` is high. The order
-between lanes is free; within a lane, micro-vertices leave in the order the
+between lanes is free. Within a lane, micro-vertices leave in the order the
 slice sent them.
 
 Top-level pipeline
@@ -744,7 +744,7 @@ index  event
 7      request for an empty slot
 =====  ================================================================
 
-Events 0 to 3 are found by the slices and reported on ``err_event``; the
+Events 0 to 3 are found by the slices and reported on ``err_event``, and the
 others are found at the top.
 
 Clocks and resets
@@ -779,7 +779,7 @@ Sizes are given in sign-off's count of logic cells. The first estimates were
 24,000 cells for a slice and 15,000 for the top. No function was cut and
 nothing was added to bring the design to either figure.
 
-A slice holds about 37,000 logic cells (36,733 in ``slice-signoff-6``). Its
+A slice holds about 37,000 logic cells (36,741 in ``slice-signoff-8``). Its
 size comes from what it must hold and compute. It has 5,846 scan flops, 3,072
 of them in the two descriptor stores and two block stores that let a request
 land while the one before it streams, and the position datapath carries the
@@ -788,9 +788,9 @@ cells, so ``LANES`` cannot bring the slice near the first estimate: four lanes
 would save about 1,000 cells and add 62 cycles to a level-5 decode. ``LANES``
 stays at 8.
 
-The top holds about 45,000 to 48,000 cells. Its synthesis gives about 47,600
-(47,561 cells, 44,494 of them logic cells, in ``top-signoff-2``). The top has
-15,956 scan flops, most of them in storage that the function needs:
+The top holds about 45,000 to 48,000 cells. Its synthesis gives about 47,500
+(47,529 cells in ``top-signoff-7``, 44,443 of them logic cells). The top has 15,955 scan flops
+(``top-signoff-7``), most of them in storage that the function needs:
 
 =========================================  ===========================
 storage                                    bits
@@ -829,9 +829,10 @@ slice heights and the planned 32 um band, 257.72 um, rounded up to whole
 (79,784 um2). The top logic forms a cross: a vertical column 76.14 um wide (the
 width less two slice widths) and a horizontal band 32.13 um tall. The cross
 covers 27,128 um2 and holds the two block-buffer macros (5,586 um2) and
-10,794 um2 of cells, 60.4% of it, and the die is 86.7% full with the slices
-and macros (``top-signoff-2``). The slices fill the four quadrants, mirrored so that every block and clock pin faces the
-column and every descriptor pin faces the outer end of the band:
+10,156 um2 of cells, 47.1% of the 21,542 um2 beside the macros, and the die is 85.9% full with the slices
+and macros (``top-signoff-7``). The slices fill the four quadrants, mirrored
+so that every block and clock pin faces the column and every descriptor pin
+faces the outer end of the band:
 
 =============  =============  ============
 instance       quadrant       orientation
@@ -861,9 +862,9 @@ straps (0.288 um at 5.4 um). The slice's supply pins are its M6 straps, and it
 routes signals up to M6. The top routes signals up to M7 and adds M7 straps
 (0.544 um at 10.8 um), and M8 and M9 straps (1.6 um at 10 um) that carry the
 supply across the die and down to the slices' M6 pins. At a 20 um pitch the
-drop on VSS was 1.67%, over the top's share below. The register-file banks
-and the block-buffer macros have their supply pins on M4, which M5 straps
-cross. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and vias
+drop on VSS was 1.67% (``top-signoff-1``), over the top's share below. The
+register-file banks and the block-buffer macros have their supply pins on M4,
+which M5 straps cross. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and vias
 between M8 and M9 a pitch of 0.114 um, because the default via arrays break
 the kit's via spacing rules there.
 
@@ -887,10 +888,10 @@ pins are held off it. The four slice clock pins, which sit at the inner
 corners, are then driven by a branch of their own from one buffer at the centre
 of the die. The slices' registers see that branch's arrival plus the slice's
 own mean insertion, taken from its views (306 ps at SS after its tree, 290 ps
-routed), and delay buffers ahead of the branch or of the top's tree bring the
-two means within half a buffer. Each SRAM clock pin joins the register tree's
-leaf within 60 um whose arrival is nearest 30 ps before the registers' mean,
-since its inputs need 50 ps of hold.
+routed, ``slice-route-1``), and delay buffers ahead of the branch or of the
+top's tree bring the two means within half a buffer. Each SRAM clock pin joins the buffer of its own
+net's tree, at any level, within 60 um whose arrival is nearest 45 ps before
+the registers' mean, since its inputs need 50 ps of hold.
 
 ``clk_half`` gets a tree of its own over all of its 384 registers: the
 AXI4-Lite slave in the south arm and the format table, which it writes, beside
@@ -905,21 +906,24 @@ the top. The slice's own tree takes its mean insertion, 290 ps at SS, and the
 top's slice branch the rest up to the top's register mean, so that the slice's
 registers share that mean. With the registers' spread held within the 100 ps
 skew, the latest pin lies at most about 50 ps after a mean of at most 550 ps.
-The slice's registers spread 38 ps in its own run. In the top, each branch that
-leads its clock's mean by more than half a buffer gets delay buffers, and
-long branches get a buffer of their own, which left the branches from -23 to
-+53 ps of the mean after the tree (``top-cts-5``). The flat clock report of the
-routed design (``runs/flat_clocks.txt``, ``top-signoff-7`` with
+The slice's registers spread 47.7 ps at SS in its own run (290.6 to 338.3 ps,
+``slice-signoff-6``, the layout that ``slice-signoff-8`` signs off), and
+105.6 ps with its bank clock pins, which lead them. In the top, each branch
+that leads its clock's mean by more than half a buffer gets delay buffers, and
+long branches get a buffer of their own, which left the branches from -24 to
++42 ps of the mean on the fifth layout (``top-cts-7``). The flat clock report
+of the routed design (``runs/flat_clocks.txt``, ``top-signoff-7`` with
 ``slice-signoff-8``) gives 553.5 ps of insertion on ``clk`` and 535.0 ps on
 ``clk_half`` at SS, 138.1 ps of skew on ``clk`` at SS, from the slices' bank
 read clocks to the top's latest registers, which misses the 100 ps limit, and
 4.7 ps on ``clk_half``.
 
-Hold is checked at FF and SS with 10 ps of uncertainty. Repair aims 5 ps above
-that: a 15 ps margin put hold buffers on 13,600 scan shift paths and used up
-repair's buffer limit before the input registers were mended. Port budgets
-have a minimum delay of 0 ps from the mean arrival, so the spread of the port
-registers around the mean comes out of their hold slack.
+Hold is checked at FF and SS with 10 ps of uncertainty. The top's repair aims
+5 ps above that, because a 15 ps margin put hold buffers on 13,600 scan shift
+paths and used up repair's buffer limit before the input registers were
+mended. The slice's repair aims 15 ps above it. Port budgets have a minimum
+delay of 0 ps from the mean arrival, so the spread of the port registers around
+the mean comes out of their hold slack.
 
 Routed-database ECO
 -------------------
@@ -927,14 +931,22 @@ Routed-database ECO
 The top's last misses are mended on the routed, filled database, by swaps
 between threshold-voltage twins only, which share footprint and pins, so that no
 wire changes: the detailed router, run again over a routed top to route a few
-changed nets, reports violations on wires that it keeps. The stage swaps RVT
-drivers within 10% of the 320 ps slew limit to LVT; RVT cells on paths with
-less than 3 ps of setup to LVT while the endpoint keeps 2 ps of hold; cells on
-paths with less than 2 ps of hold to RVT while the endpoint keeps 3 ps of setup,
-and the launching register where every cell between is RVT already; and the
-leaf and the delay buffer ahead of port registers that arrive within 8 ps of
-the port-skew bound (the mean plus 5% of the period) to SLVT. It times the
-functional mode; shift mode is left to sign-off.
+changed nets, reports violations on wires that it keeps. The stage makes these
+swaps:
+
+* RVT drivers within 10% of the 320 ps slew limit go to LVT.
+* RVT cells on paths with less than 12 ps of setup go to LVT while the
+  endpoint keeps 2 ps of hold.
+* Cells on paths with less than 2 ps of hold go to RVT while the endpoint keeps
+  12 ps of setup, and so does the launching register where every cell between
+  is RVT already.
+* The leaf and the delay buffer ahead of port registers that arrive within
+  8 ps of the port-skew bound (the mean plus 5% of the period) go to SLVT.
+
+The 12 ps setup margin covers the gap between flat timing and the top's own
+run, which timed a path from ``u_slice3`` into ``u_exchange`` 8.6 ps better
+(``top-signoff-6``). The stage times the functional mode only, and shift mode
+is left to sign-off.
 
 Test
 ----
@@ -1015,5 +1027,6 @@ beat, and each credit must return exactly as the Block buffer pipeline section
 gives it: 4 cycles after the beat for a beat or orphan that leaves at once, and
 5 or 6 cycles when the read holds the beat or the one ahead of it.
 
-All twelve runs pass on the RTL, and no case of this plan is a known miss. A
-case whose run fails stays in these tables with the failure noted beside it.
+All twelve runs pass on the RTL (``top-signoff-7``), and no case of this plan
+is a known miss. A case whose run fails stays in these tables with the failure
+noted beside it.

@@ -42,7 +42,7 @@ made the figure.
 | power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.8 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-8`; `top-signoff-7` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,494 (bar 72,000) | `slice-signoff-4`; top `signoff run --only size` on the synthesis of 2739dc8 |
+| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,741 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-8`; `top-signoff-7` |
 | die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-8`; `top-signoff-7` |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
@@ -81,8 +81,9 @@ Closed:
 Open (the first is the row in `signoff/pending`):
 
 - Flat skew on `clk` is 138.1 ps at SS against 100 ps, from the slices' bank
-  read clocks (earliest 380.8 ps) to the top's latest registers. The slice's
-  registers alone spread 118 ps, because its bank clocks lead them. Balancing
+  read clocks (earliest 380.8 ps) to the top's latest registers. In the flat
+  report a slice's clock pins spread 118.1 ps, because its bank clocks lead its
+  registers, which alone spread 47.7 ps in the slice's own run. Balancing
   the bank clocks took the flat skew to 111.7 ps (`slice-signoff-7`) but needed
   input hold minimums that broke the slice's 400 ps input setup budget by
   105.3 ps, so that flow went back.
@@ -99,7 +100,7 @@ Known weaknesses:
   and the design never does that on this bank (a monitor bound into every bank
   counted no such cycle in the top-level runs and the slice runs).
 - Cell counts are well over the first estimates: about 37,000 logic cells per
-  slice and about 47,600 at the top. The specification's Size section gives
+  slice and about 47,500 at the top (47,529 in `top-signoff-7`). The specification's Size section gives
   the corrected plan and its reasons. No function was cut and nothing was
   added to reach a size.
 - The ECO times the functional mode only. OpenSTA passes no clock edge through
