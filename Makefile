@@ -180,7 +180,7 @@ top-signoff:
 
 # every level from its RTL to GDS, then each level's whole run and the project's own
 # checks; a failing step doesn't stop the ones after it
-SIGNOFF_STEPS := slice-signoff top-signoff scan-shift-slice scan-shift-top xcheck flat-timing flat-clocks slvt-share
+SIGNOFF_STEPS := slice-signoff top-signoff scan-shift-slice scan-shift-top xcheck flat-timing flat-clocks reset-slack slvt-share
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-final
@@ -215,12 +215,15 @@ FLAT_REPORTS = $(foreach level,dmm_slice kiamara_dmm,$(if $(wildcard build/signo
 SLVT_TOP ?= build/signoff/kiamara_dmm/layout/final.v
 SLVT_SLICE ?= build/signoff/dmm_slice/layout/final.v
 
-.PHONY: flat-timing flat-clocks slvt-share flat-checks-bad
+.PHONY: flat-timing flat-clocks reset-slack slvt-share flat-checks-bad
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_ARGS) $(FLAT_REPORTS)
 
 flat-clocks:
 	scripts/flat_timing.sh --clocks $(FLAT_ARGS)
+
+reset-slack:
+	scripts/flat_timing.sh --resets $(FLAT_ARGS) --out build/flat/resets
 
 slvt-share:
 	scripts/slvt_share.py --top $(SLVT_TOP) --slice $(SLVT_SLICE)
@@ -241,6 +244,9 @@ flat-checks-bad:
 	! scripts/flat_timing.sh --clocks $(FLAT_ARGS) --corners slow \
 	  --extra tests/cases/clock_slice_latency.tcl --out build/flat/bad_latency > build/flat/bad_latency.log
 	grep -E '^FAIL.(insertion|skew)/clk/slow' build/flat/bad_latency.log
+	! scripts/flat_timing.sh --resets $(FLAT_ARGS) --corners slow \
+	  --extra tests/cases/reset_short_budget.tcl --out build/flat/bad_reset > build/flat/bad_reset.log
+	grep -E '^FAIL.buffer_reset' build/flat/bad_reset.log
 	sed -f tests/cases/slvt_rvt_to_slvt.sed $(SLVT_SLICE) > build/flat/slvt_bad_slice.v
 	! scripts/slvt_share.py --top $(SLVT_TOP) --slice build/flat/slvt_bad_slice.v > build/flat/slvt_bad.log
 	grep '^FAIL slvt/count' build/flat/slvt_bad.log

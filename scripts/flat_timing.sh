@@ -11,6 +11,8 @@
 #   --report FILE                a level's signoff report.json to compare with, repeatable
 #   --clocks                     the clock report (scripts/clock_report.tcl) in place of timing,
 #                                with CLOCK_LIMITS="clk 600 clk_half 700" and CLOCK_SKEW_LIMIT=100 (ps) as defaults
+#   --resets                     worst slack of the paths each reset register launches
+#                                (scripts/reset_report.tcl): setup at slow, hold at fast
 #   --out DIR                    (default build/flat)
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -30,6 +32,7 @@ declare -A sdc=([func]="$root/constraints/kiamara_dmm.func.sdc" [shift]="$root/c
 extra=""
 reports=()
 clocks=0
+resets=0
 out="$root/build/flat"
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -46,6 +49,7 @@ while [ $# -gt 0 ]; do
     --extra) extra="$(realpath "$2")"; shift 2 ;;
     --report) reports+=(--report "$(realpath "$2")"); shift 2 ;;
     --clocks) clocks=1; shift ;;
+    --resets) resets=1; shift ;;
     --out) out="$2"; shift 2 ;;
     *) echo "flat_timing: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -124,6 +128,8 @@ fi
 if [ $clocks = 1 ]; then
   script="$root/scripts/clock_report.tcl"
   modes=func
+elif [ $resets = 1 ]; then
+  script="$root/scripts/reset_report.tcl"
 else
   script="$root/scripts/flat_timing.tcl"
 fi
@@ -153,13 +159,13 @@ for corner in $corners; do
       status=1
     fi
     grep -E '^(NOTE|FAIL)' "$log" || true
-    if [ $clocks = 1 ] && [ -f "$out/${name}_$mode.$corner.tsv" ]; then
+    if [ $((clocks + resets)) -gt 0 ] && [ -f "$out/${name}_$mode.$corner.tsv" ]; then
       cat "$out/${name}_$mode.$corner.tsv"
     fi
   done
 done
 
-if [ $clocks = 1 ]; then
+if [ $((clocks + resets)) -gt 0 ]; then
   exit $status
 fi
 python3 "$root/scripts/flat_timing.py" --out "$out" --modes "$modes" --corners "$corners" "${reports[@]}" || status=1

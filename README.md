@@ -129,10 +129,11 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
 | `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
 | `make top-place`, `make top-layout` | the top through detailed placement; then, stage by stage and each only when its inputs changed, its synthesis, placement, clock tree, routing, the scripted ECO (`make top-eco`), fill and GDS |
-| `make signoff` | every level from its RTL to GDS, then each level's whole run and the project's own checks (scan shift, four-state reset check, flat timing, flat clocks, SLVT share) |
+| `make signoff` | every level from its RTL to GDS, then each level's whole run and the project's own checks (scan shift, four-state reset check, flat timing, flat clocks, reset slack, SLVT share) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff run` of a level, with its figures recorded in `runs/signoff.csv` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-bad` | shifts a pattern through every scan chain of the gate-level netlists (Verilator); the last must fail |
-| `make flat-timing`, `make flat-clocks`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the SLVT share of all cells, and their bad inputs |
+| `make flat-timing`, `make flat-clocks`, `make reset-slack`, `make slvt-share`, `make flat-checks-bad` | flat timing in `sta` of both levels with each slice copy's parasitics, the flat clock report, the worst slack from each reset register, the SLVT share of all cells, and their bad inputs |
+| `make ir-maps` | a map of each of the top's rails from sign-off's drop analysis |
 | `make handoff`, `make handoff-bad` | every hand-off view in `build/handoff/` from the databases that sign-off judged, each read back by the tool that integration uses (see the integration notes); the second must fail on truncated views |
 | `make top-picture` | the routed top as a 900-pixel picture |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
