@@ -99,6 +99,14 @@ Known weaknesses:
   changes a result only when it reads the word it writes in the same cycle,
   and the design never does that on this bank (a monitor bound into every bank
   counted no such cycle in the top-level runs and the slice runs).
+- A second slice mutant survives the top-level bench, which alone counts at a
+  release, and is caught by the slice-level bench (`+test=placement`): bit 4 of
+  bank 0's write mask in half 0 held low for forwarded vertices. A forwarded
+  vertex from the top always lands in column 0 or an odd column, because the
+  station rebuilds its level from its position, and this bit serves columns 4,
+  24 and 44. The same holds for 18 of the 40 forwarded-write mask bits, which no
+  top-level stimulus can reach. A monitor on every forwarded write in the 12
+  top-level runs saw each reachable column written at least 14 times.
 - Cell counts are well over the first estimates: about 37,000 logic cells per
   slice and about 47,500 at the top (47,529 in `top-signoff-7`). The specification's Size section gives
   the corrected plan and its reasons. No function was cut and nothing was
