@@ -105,8 +105,9 @@ Known weaknesses:
   vertex from the top always lands in column 0 or an odd column, because the
   station rebuilds its level from its position, and this bit serves columns 4,
   24 and 44. The same holds for 18 of the 40 forwarded-write mask bits, which no
-  top-level stimulus can reach. A monitor on every forwarded write in the 12
-  top-level runs saw each reachable column written at least 14 times.
+  top-level stimulus can reach. A monitor on every forwarded write, added to a
+  scratch copy of the bench and not kept, saw in the 12
+  top-level runs each reachable column written at least 14 times.
 - Cell counts are well over the first estimates: about 37,000 logic cells per
   slice and about 47,500 at the top (47,529 in `top-signoff-7`). The specification's Size section gives
   the corrected plan and its reasons. No function was cut and nothing was
