@@ -10,7 +10,7 @@ dmm_slice,hold_slack_ns,0.009237
 dmm_slice,period_ns,0.889
 dmm_slice,power_mw,28.113
 dmm_slice,setup_slack_ns,0.004119
-dmm_slice,synth_cells,39743
+dmm_slice,synth_cells,39737
 dmm_slice,timed_endpoints,25700
 dmm_slice,wire_length_um,270520
 kiamara_dmm,bench_cycles,9902
