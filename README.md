@@ -20,30 +20,34 @@ the north and south arms, and the top's cells in the cross between them.
 ## Targets and measured results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified
-uncertainty unless stated. "Run" names the record in `runs/` and the commit that
-made the figure.
+uncertainty unless stated. "Run" names the record in `runs/`. `top-signoff-8`
+and `slice-signoff-9` are the release build's `make signoff` from an empty
+`build/`, on the flow files of fb25282 (unchanged through the release commit);
+they repeat every figure of `top-signoff-7` and `slice-signoff-8` but the
+slice's synthesis count (39,737 cells, 36,733 logic cells, against 39,743 and
+36,741).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-8`; `signoff run --only bench,coverage,mutants` at 9311d21 |
-| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-8`, `top-signoff-7` |
+| bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-9`; `signoff run --only bench,coverage,mutants` at 9311d21 |
+| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-9`, `top-signoff-8` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff run --only bench,coverage,mutants` at 9311d21 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-1`; 9311d21 |
-| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-8`, e1d4238 |
-| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-8`, e1d4238 |
-| setup / hold slack, top | at least 0 | setup +13.1 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 34.3 ps against 44.45 ps | `top-signoff-7`, fb25282 |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 553.5 ps / 535.0 ps at most | `runs/flat_clocks.txt` (`top-signoff-7`, `slice-signoff-8`) |
-| skew across partitions and top | 100 ps at most | flat, routed: 138.1 ps at SS (fails), 88.8 ps at FF, from the slices' bank read clocks to the top's latest registers | `runs/flat_clocks.txt` (`top-signoff-7`, `slice-signoff-8`) |
-| flat setup / hold, both modes, SS and FF | at least 0 | setup +4.1 ps (inside the slices), hold +2.1 ps (top); inside a slice copy hold +4.0 ps at FF | `runs/flat_timing.txt` (`top-signoff-7`, `slice-signoff-8`) |
-| SLVT share of all cells | 25% at most | 11.31% of the cells, 9.70% of the area (slice 14.83%, top 8 cells) | `runs/slvt_share.txt` (`top-signoff-7`, `slice-signoff-8`) |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 0.94% VDD, 1.10% VSS | `slice-signoff-8`; `top-signoff-7` |
-| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.8 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-8`; `top-signoff-7` |
+| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-9` |
+| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-9` |
+| setup / hold slack, top | at least 0 | setup +13.1 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 34.3 ps against 44.45 ps | `top-signoff-8` |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 553.5 ps / 535.0 ps at most | `runs/flat_clocks.txt` (`top-signoff-8`, `slice-signoff-9`) |
+| skew across partitions and top | 100 ps at most | flat, routed: 138.1 ps at SS (fails), 88.8 ps at FF, from the slices' bank read clocks to the top's latest registers | `runs/flat_clocks.txt` (`top-signoff-8`, `slice-signoff-9`) |
+| flat setup / hold, both modes, SS and FF | at least 0 | setup +4.1 ps (inside the slices), hold +2.1 ps (top); inside a slice copy hold +4.0 ps at FF | `runs/flat_timing.txt` (`top-signoff-8`, `slice-signoff-9`) |
+| SLVT share of all cells | 25% at most | 11.31% of the cells, 9.70% of the area (slice 14.83%, top 8 cells) | `runs/slvt_share.txt` (`top-signoff-8`, `slice-signoff-9`) |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 0.94% VDD, 1.10% VSS | `slice-signoff-9`; `top-signoff-8` |
+| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.8 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-9`; `top-signoff-8` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,741 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-8`; `top-signoff-7` |
-| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-8`; `top-signoff-7` |
+| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-9`; `top-signoff-8` |
+| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-9`; `top-signoff-8` |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
 cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
