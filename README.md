@@ -57,10 +57,11 @@ and macros).
 
 ## Status
 
-Both levels pass sign-off: `dmm_slice` in `slice-signoff-8` (commit e1d4238)
-and `kiamara_dmm` in `top-signoff-7` (commit fb25282), each `SIGNOFF PASS`. The
-project's own flat checks do not all pass yet, so the design as a whole is
-**not signed off**: flat skew on `clk` misses its limit (below).
+Both levels pass sign-off in the release build's `make signoff` from an empty
+`build/`: `dmm_slice` in `slice-signoff-9` and `kiamara_dmm` in
+`top-signoff-8`, each `SIGNOFF PASS`. One of the project's own checks fails in
+that run, so the design as a whole is **not signed off**: flat skew on `clk`
+misses its limit (below).
 
 Closed:
 
@@ -74,13 +75,14 @@ Closed:
   closed in the specification).
 - Flat timing of the routed design in both modes at SS and FF, the SLVT share,
   the static drop at both levels and the scan shift through all 20 chains pass
-  (`top-signoff-7` with `slice-signoff-8`); the four-state reset check of the
-  assembled RTL passes in CI.
+  (`top-signoff-8` with `slice-signoff-9`), and so do the four-state reset
+  check of the assembled RTL and the worst slack from every reset register
+  (`runs/reset_slack.txt`).
 - `make handoff` builds every hand-off view and reads each back with the tool
   integration uses.
 - The top's layout stages rerun only when their inputs change, so that a build
-  cut short goes on from its last finished stage; a clean build from an empty
-  `build/` repeated the fifth layout's floorplan, placement and tree exactly.
+  cut short goes on from its last finished stage. The release build from an
+  empty `build/` repeated the fifth layout and its ECO exactly.
 
 Open (the first is the row in `signoff/pending`):
 
