@@ -93,7 +93,7 @@ Open (the first is the row in `signoff/pending`):
   the bank clocks took the flat skew to 111.7 ps (`slice-signoff-7`) but needed
   input hold minimums that broke the slice's 400 ps input setup budget by
   105.3 ps, so that flow went back.
-- Release 1.0 is not made (see Release 1.0 below).
+- Release 1.0 went out with the flat skew open (see Release 1.0 below).
 
 Known weaknesses:
 
@@ -170,15 +170,21 @@ named in its commit message.
 
 ## Release 1.0
 
-Release 1.0 is not yet made. Both levels pass sign-off on layouts that the
-committed flow builds (`slice-signoff-8`, `top-signoff-7` at fb25282). The
-release run, `make signoff` and `make handoff` from a clean checkout with an
-empty `build/` followed by `signoff run --release` at both levels, takes about
-eight hours on this machine (the top's detailed routing alone about 2.5 hours).
-It was started from an empty `build/` on 2026-12-23 in a clean clone (commit
-bb63a3e, moved to fb25282 while its slice stages ran; no commit between them
-changes an input of those stages) and had finished the top's clock tree when
-this section was written. Its stages rerun only when their inputs change, so a
-later `make signoff` on the same `build/` continues it from its last finished
-stage. The release is then recorded here with its commit, each level's verdict
-and the open flat-skew item, and tagged `v1.0`.
+Release 1.0 is tagged `v1.0`. It was built from a clean clone with an empty
+`build/` by `make signoff` and `make handoff` on the flow files of fb25282,
+which no later commit changes, and judged by `signoff run --release` at both
+levels on those databases (`runs/release_signoff.txt`, record "Release build"
+in `runs/`).
+
+| level | run | verdict |
+|---|---|---|
+| `dmm_slice` | `slice-signoff-9` (`make signoff`), `slice-release-1` (`--release`) | SIGNOFF PASS, 28 and 29 checks |
+| `kiamara_dmm` | `top-signoff-8` (`make signoff`), `top-release-1` (`--release`) | SIGNOFF PASS, 29 and 30 checks |
+| project checks | scan shift, four-state reset check, flat timing, reset slack, SLVT share | pass |
+| project checks | flat clock report | **fails**: skew on `clk` 138.1 ps at SS against 100 ps |
+| hand-off | `make handoff` | 23 of 23 views built and read back |
+
+The design is **not signed off**, because the flat clock skew on `clk` misses
+its 100 ps limit at SS (88.8 ps at FF; insertion passes). It stands in
+`signoff/pending` with its cause and the three attempts made. The other open
+items are the known weaknesses listed under Status.
