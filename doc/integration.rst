@@ -25,8 +25,8 @@ gives an error, and for Liberty, netlists, SPEF and SDC also a warning.
 ``build/handoff/readback.txt`` lists the result for
 each view and ``build/handoff/SHA256SUMS`` the checksum of each file. On the
 databases of ``top-signoff-7`` and ``slice-signoff-8`` all 23 views were built
-and read back without a failure. The release run builds them again from its
-own databases.
+and read back without a failure, and so were the views of release 1.0, built
+on the release build's databases (``top-signoff-8`` and ``slice-signoff-9``).
 
 ==================================  ===============================================================  ===================
 file                                contents                                                         run
