@@ -92,7 +92,17 @@ Open (the first is the row in `signoff/pending`):
   registers, which alone spread 47.7 ps in the slice's own run. Balancing
   the bank clocks took the flat skew to 111.7 ps (`slice-signoff-7`) but needed
   input hold minimums that broke the slice's 400 ps input setup budget by
-  105.3 ps, so that flow went back.
+  105.3 ps, so that flow went back. The bank balance alone, with the input
+  budgets as they are (`slice-signoff-10`, commit 6dfa6a9, `SIGNOFF PASS`),
+  brings each slice's flat spread to 66.9 ps and, with the release build's
+  routed top, the flat skew to 87.6 ps at SS and 62.3 ps at FF. But the top,
+  whose stages read the slice's views, came out as a different layout when
+  built again on them (`top-signoff-9`): its own tree spread 117.6 ps, and
+  sign-off failed on hold (-12.0 ps on 202 fill input paths at FF), port skew
+  (45.5 ps against 44.45) and one clock pin's slew at TT. The flow therefore
+  stays at the release's, and the next step is a top tree that keeps its gated
+  launch branches within the limit by construction (runs record "The top built
+  again on this slice").
 - Release 1.0 went out with the flat skew open (see Release 1.0 below).
 
 Known weaknesses:
