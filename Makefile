@@ -99,7 +99,7 @@ TOP_PLACE_DIGEST = $(call digest,flow/kiamara_dmm/die.tcl flow/kiamara_dmm/pins.
   flow/kiamara_dmm/pdn.tcl flow/common/scan_replace.tcl flow/kiamara_dmm/scan_stitch.tcl)
 TOP_CTS_DIGEST = $(call digest,flow/kiamara_dmm/clock_tree_pre.tcl flow/kiamara_dmm/clock_tree_post.tcl \
   $(call top_views,$(TOP_TREE_VIEWS))) $(DMM_CLOCK_SPLIT) $(DMM_BRANCH_TARGET)
-TOP_GRT_DIGEST = $(call digest,flow/kiamara_dmm/global_route_pre.tcl) $(TOP_ROUTE_CORES)
+TOP_GRT_DIGEST = $(call digest,flow/kiamara_dmm/global_route_pre.tcl flow/kiamara_dmm/clock_balance.tcl) $(TOP_ROUTE_CORES)
 TOP_ECO_DIGEST = $(call digest,flow/kiamara_dmm/eco.tcl flow/kiamara_dmm/eco_apply.tcl)
 TOP_FINAL_DIGEST = $(call digest,flow/kiamara_dmm/layer_rc.tcl \
   $(SLICE_WORK)/results/asap7/dmm_slice/base/6_final.gds)

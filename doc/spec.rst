@@ -908,10 +908,28 @@ registers share that mean. With the registers' spread held within the 100 ps
 skew, the latest pin lies at most about 50 ps after a mean of at most 550 ps.
 The slice's registers spread 47.7 ps at SS in its own run (290.6 to 338.3 ps,
 ``slice-signoff-6``, the layout that ``slice-signoff-8`` signs off), and
-105.6 ps with its bank clock pins, which lead them. In the top, each branch
-that leads its clock's mean by more than half a buffer gets delay buffers, and
-long branches get a buffer of their own, which left the branches from -24 to
-+42 ps of the mean on the fifth layout (``top-cts-7``). The flat clock report
+105.6 ps with its bank clock pins, which lead them. The slice's tree therefore
+delays each bank's two clock gates until its clock pins come 35 ps before the
+registers' mean (``slice-signoff-10``: the slice's pins then spread 66.9 ps in
+the flat report).
+
+In the top, the tree is built in four steps, each against the spread that the
+step before left:
+
+* After the tree builder, a register that it hung on a net driving leaf
+  buffers joins the nearest of those leaves, and loads of a tree buffer more
+  than 90 um away get a buffer of their own, halfway between the driver and
+  their centre.
+* Each gated branch, and each leaf of the ungated tree, whose registers lead
+  their clock's mean by more than half a buffer gets delay buffers that aim it
+  20 ps after the mean; later branches stay. On placement estimates this left
+  the branches from -17.8 to +34.5 ps of the mean (``top-cts-10``).
+* On global routing, each leaf is measured again: one more than 30 ps early
+  gets delay buffers, and one more than 30 ps late loses a delay buffer of the
+  step before where one feeds it alone. The placement estimate was off by up
+  to 36 ps at a leaf in the routed top, the global-routing estimate by up to
+  22 ps.
+* On the routed database, the ECO below swaps the leaves at the ends. The flat clock report
 of the routed design (``runs/flat_clocks.txt``, ``top-signoff-7`` with
 ``slice-signoff-8``) gives 553.5 ps of insertion on ``clk`` and 535.0 ps on
 ``clk_half`` at SS, 138.1 ps of skew on ``clk`` at SS, from the slices' bank
@@ -942,6 +960,13 @@ swaps:
   is RVT already.
 * The leaf and the delay buffer ahead of port registers that arrive within
   8 ps of the port-skew bound (the mean plus 5% of the period) go to SLVT.
+* Leaves of ``clk`` whose registers come more than 40 ps after the mean go to
+  SLVT, and those more than 40 ps before it to RVT, each with the buffers above
+  that drive it alone, so that the top's registers stay within the part of the
+  100 ps skew that the slices' own 67 ps spread leaves.
+* Where a hold miss starts at an input port and its cells are RVT already, the
+  capturing register's leaf goes to SLVT if every register on that leaf keeps
+  12 ps of setup and the worst hold gets no worse.
 
 The 12 ps setup margin covers the gap between flat timing and the top's own
 run, which timed a path from ``u_slice3`` into ``u_exchange`` 8.6 ps better
