@@ -1,18 +1,18 @@
 name,figure,value
 dmm_slice,bench_cycles,9902
 dmm_slice,bench_vertices_per_cycle,4
-dmm_slice,cell_area_um2,6303.42
+dmm_slice,cell_area_um2,6309.58
 dmm_slice,core_area_um2,12672.9
 dmm_slice,die_area_um2,13164
 dmm_slice,excepted_endpoints,0
 dmm_slice,exceptions,4
-dmm_slice,hold_slack_ns,0.009237
+dmm_slice,hold_slack_ns,0.010646
 dmm_slice,period_ns,0.889
-dmm_slice,power_mw,28.113
-dmm_slice,setup_slack_ns,0.004119
+dmm_slice,power_mw,28.2838
+dmm_slice,setup_slack_ns,0.003132
 dmm_slice,synth_cells,39737
 dmm_slice,timed_endpoints,25700
-dmm_slice,wire_length_um,270520
+dmm_slice,wire_length_um,272523
 kiamara_dmm,bench_cycles,9902
 kiamara_dmm,bench_vertices_per_cycle,4
 kiamara_dmm,cell_area_um2,10156.4
