@@ -15,16 +15,16 @@ dmm_slice,timed_endpoints,25700
 dmm_slice,wire_length_um,272523
 kiamara_dmm,bench_cycles,9902
 kiamara_dmm,bench_vertices_per_cycle,4
-kiamara_dmm,cell_area_um2,10156.4
+kiamara_dmm,cell_area_um2,10190.6
 kiamara_dmm,core_area_um2,79783.9
 kiamara_dmm,die_area_um2,79783.9
 kiamara_dmm,excepted_endpoints,826
 kiamara_dmm,exceptions,11
-kiamara_dmm,hold_slack_ns,0.001798
+kiamara_dmm,hold_slack_ns,-0.004548
 kiamara_dmm,max_delays_ns,16.447
 kiamara_dmm,period_ns,0.889
-kiamara_dmm,power_mw,145.823
-kiamara_dmm,setup_slack_ns,0.013065
+kiamara_dmm,power_mw,148.257
+kiamara_dmm,setup_slack_ns,0.008943
 kiamara_dmm,synth_cells,47529
 kiamara_dmm,timed_endpoints,69704
-kiamara_dmm,wire_length_um,635251
+kiamara_dmm,wire_length_um,629139
