@@ -20,10 +20,10 @@ kiamara_dmm,core_area_um2,79783.9
 kiamara_dmm,die_area_um2,79783.9
 kiamara_dmm,excepted_endpoints,826
 kiamara_dmm,exceptions,11
-kiamara_dmm,hold_slack_ns,-0.004548
+kiamara_dmm,hold_slack_ns,0.001849
 kiamara_dmm,max_delays_ns,16.447
 kiamara_dmm,period_ns,0.889
-kiamara_dmm,power_mw,148.257
+kiamara_dmm,power_mw,148.344
 kiamara_dmm,setup_slack_ns,0.008943
 kiamara_dmm,synth_cells,47529
 kiamara_dmm,timed_endpoints,69704
