@@ -20,34 +20,35 @@ the north and south arms, and the top's cells in the cross between them.
 ## Targets and measured results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified
-uncertainty unless stated. "Run" names the record in `runs/`. `top-signoff-8`
-and `slice-signoff-9` are the release build's `make signoff` from an empty
-`build/`, on the flow files of fb25282 (unchanged through the release commit);
-they repeat every figure of `top-signoff-7` and `slice-signoff-8` but the
-slice's synthesis count (39,737 cells, 36,733 logic cells, against 39,743 and
-36,741).
+uncertainty unless stated. "Run" names the record in `runs/`. The layout rows
+come from `top-signoff-12` (commit eb0a814, the sixth layout) and
+`slice-signoff-11` (commit 6b00fc5, the slice of `slice-signoff-10`), with the
+project's own checks run by the steps of `make signoff` on the same databases.
+That build was resumed stage by stage in a working folder; `make signoff` from
+a clean checkout has not been run at these commits (see Status). Release 1.0's
+figures are in its own section below.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-9`; `signoff run --only bench,coverage,mutants` at 9311d21 |
-| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-9`, `top-signoff-8` |
+| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-11`, `top-signoff-12` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff run --only bench,coverage,mutants` at 9311d21 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-1`; 9311d21 |
-| setup slack, func, slice | at least 0 | +4.1 ps at SS, extracted | `slice-signoff-9` |
-| hold slack, slice, both modes, SS and FF | at least 0 | +9.2 ps (worst of both modes and corners) | `slice-signoff-9` |
-| setup / hold slack, top | at least 0 | setup +13.1 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 34.3 ps against 44.45 ps | `top-signoff-8` |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 553.5 ps / 535.0 ps at most | `runs/flat_clocks.txt` (`top-signoff-8`, `slice-signoff-9`) |
-| skew across partitions and top | 100 ps at most | flat, routed: 138.1 ps at SS (fails), 88.8 ps at FF, from the slices' bank read clocks to the top's latest registers | `runs/flat_clocks.txt` (`top-signoff-8`, `slice-signoff-9`) |
+| setup slack, func, slice | at least 0 | +3.1 ps at SS, extracted | `slice-signoff-11` |
+| hold slack, slice, both modes, SS and FF | at least 0 | +10.6 ps (worst of both modes and corners) | `slice-signoff-11` |
+| setup / hold slack, top | at least 0 | setup +8.9 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 32.1 ps against 44.45 ps | `top-signoff-12` |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 556.9 ps / 536.8 ps at most | `runs/flat_clocks.txt` (`top-signoff-12`, `slice-signoff-11`) |
+| skew across partitions and top | 100 ps at most | flat, routed: 76.1 ps at SS, 57.4 ps at FF (release 1.0: 138.1 ps at SS, failed) | `runs/flat_clocks.txt` (`top-signoff-12`, `slice-signoff-11`) |
 | flat setup / hold, both modes, SS and FF | at least 0 | setup +4.1 ps (inside the slices), hold +2.1 ps (top); inside a slice copy hold +4.0 ps at FF | `runs/flat_timing.txt` (`top-signoff-8`, `slice-signoff-9`) |
 | SLVT share of all cells | 25% at most | 11.31% of the cells, 9.70% of the area (slice 14.83%, top 8 cells) | `runs/slvt_share.txt` (`top-signoff-8`, `slice-signoff-9`) |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.34% VDD, 0.43% VSS; top 0.94% VDD, 1.10% VSS | `slice-signoff-9`; `top-signoff-8` |
-| power, workload | not specified | slice 28.1 mW at TT (15.3 mW in its banks); top 145.8 mW with each slice's 28.1 mW, 126.8 mW of it in macros | `slice-signoff-9`; `top-signoff-8` |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.35% VDD, 0.43% VSS; top 0.97% VDD, 1.11% VSS | `slice-signoff-11`; `top-signoff-12` |
+| power, workload | not specified | slice 28.3 mW at TT; top 148.3 mW with each slice's 28.3 mW | `slice-signoff-11`; `top-signoff-12` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-9`; `top-signoff-8` |
-| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-9`; `top-signoff-8` |
+| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-11`; `top-signoff-12` |
+| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-11`; `top-signoff-12` |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
 cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
@@ -57,52 +58,45 @@ and macros).
 
 ## Status
 
-Both levels pass sign-off in the release build's `make signoff` from an empty
-`build/`: `dmm_slice` in `slice-signoff-9` and `kiamara_dmm` in
-`top-signoff-8`, each `SIGNOFF PASS`. One of the project's own checks fails in
-that run, so the design as a whole is **not signed off**: flat skew on `clk`
-misses its limit (below).
+Both levels pass sign-off on the sixth layout of the top: `dmm_slice` in
+`slice-signoff-11` and `kiamara_dmm` in `top-signoff-12`, each `SIGNOFF PASS`,
+and the flat clock report passes with 76.1 ps of skew on `clk` at SS (57.4 ps
+at FF). These runs come from a working build that was resumed stage by stage;
+one `make signoff` from a clean checkout at this commit has not been run, so
+the design is **not yet signed off** as the project defines it, and release 1.0
+(below) stands as released, with its flat skew open.
 
 Closed:
 
-- The top's fifth layout (`top-route-5`) with the routed-database ECO: setup,
-  hold, slew and port skew all pass in sign-off. The ECO swaps cells between
-  threshold-voltage twins only, so no wire changes (the specification's
-  Routed-database ECO section; run records `top-eco-3` to `top-eco-5`).
+- Flat skew. The slice's tree balances its bank clocks with its registers
+  (`slice-signoff-10`), and the top's tree is held compact by construction,
+  balanced again on global routing and trimmed by the routed-database ECO
+  (the specification's Clock tree section; runs record "The top's tree held
+  compact and balanced again on global routing"). The top's own registers now
+  spread 75.3 ps in the flat report, against 87.6 ps in release 1.0 and
+  117.6 ps in `top-signoff-9`.
+- The routed-database ECO swaps cells between threshold-voltage twins only, so
+  no wire changes; it now reads sign-off's functional constraints on its own
+  extraction and mends hold misses from input ports on the capturing clock
+  leaf and register (the specification's Routed-database ECO section).
 - The bench checks every reset edge exactly, each reset alone and in
   mid-traffic, accesses in the first cycle after each reset, reads that a core
   reset meets, and the orphan check (review items DR-20, DR-22 and DR-24 are
   closed in the specification).
-- Flat timing of the routed design in both modes at SS and FF, the SLVT share,
-  the static drop at both levels and the scan shift through all 20 chains pass
-  (`top-signoff-8` with `slice-signoff-9`), and so do the four-state reset
-  check of the assembled RTL and the worst slack from every reset register
-  (`runs/reset_slack.txt`).
 - `make handoff` builds every hand-off view and reads each back with the tool
-  integration uses.
-- The top's layout stages rerun only when their inputs change, so that a build
-  cut short goes on from its last finished stage. The release build from an
-  empty `build/` repeated the fifth layout and its ECO exactly.
+  integration uses (release 1.0's databases; not yet rebuilt on the sixth
+  layout).
+- The layout stages rerun only when their inputs change, so that a build cut
+  short goes on from its last finished stage.
 
-Open (the first is the row in `signoff/pending`):
+Open:
 
-- Flat skew on `clk` is 138.1 ps at SS against 100 ps, from the slices' bank
-  read clocks (earliest 380.8 ps) to the top's latest registers. In the flat
-  report a slice's clock pins spread 118.1 ps, because its bank clocks lead its
-  registers, which alone spread 47.7 ps in the slice's own run. Balancing
-  the bank clocks took the flat skew to 111.7 ps (`slice-signoff-7`) but needed
-  input hold minimums that broke the slice's 400 ps input setup budget by
-  105.3 ps, so that flow went back. The bank balance alone, with the input
-  budgets as they are (`slice-signoff-10`, commit 6dfa6a9, `SIGNOFF PASS`),
-  brings each slice's flat spread to 66.9 ps and, with the release build's
-  routed top, the flat skew to 87.6 ps at SS and 62.3 ps at FF. But the top,
-  whose stages read the slice's views, came out as a different layout when
-  built again on them (`top-signoff-9`): its own tree spread 117.6 ps, and
-  sign-off failed on hold (-12.0 ps on 202 fill input paths at FF), port skew
-  (45.5 ps against 44.45) and one clock pin's slew at TT. The flow therefore
-  stays at the release's, and the next step is a top tree that keeps its gated
-  launch branches within the limit by construction (runs record "The top built
-  again on this slice").
+- `make signoff` and `make handoff` from a clean checkout on the current flow
+  files, and a release from them. The top's layout takes about four hours
+  (detailed routing 2 h 13 min at 10 threads in `top-route-7`).
+- Project checks on the sixth layout: see the runs record of that name for
+  flat timing, scan shift, the four-state reset check, reset slack and the
+  SLVT share, each with its run.
 - Release 1.0 went out with the flat skew open (see Release 1.0 below).
 
 Known weaknesses:
