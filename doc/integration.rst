@@ -9,8 +9,11 @@ copies of the decode slice ``dmm_slice`` and the top logic in a cross between
 them. Ports, registers and protocols are given in the Kiamara-DMM interface
 document.
 
-The block is not signed off, because the flat clock skew on ``clk`` misses its
-limit (see Clocks). The figures below name the run that made them,
+Both levels pass sign-off on the sixth layout (``top-signoff-12``,
+``slice-signoff-11``) and the flat clock report passes (see Clocks); the block
+is not yet signed off as a whole, since ``make signoff`` from a clean checkout
+has not been run on these flow files. The hand-off views below are those of
+release 1.0. The figures below name the run that made them,
 and those that rest on the kit's typical-only SRAM and register-file views are
 marked as estimates.
 
@@ -235,31 +238,31 @@ carry the 100 MHz tester clock.
 Every budget counts from the mean clock arrival at the block's registers, so
 the traversal and intersection units balance their own trees to the same
 arrival. The flat clock report of the routed design (``runs/flat_clocks.txt``,
-``top-signoff-7`` with ``slice-signoff-8``) measures, over every flop and SRAM
+``top-signoff-12`` with ``slice-signoff-11``) measures, over every flop and SRAM
 clock pin of the top and of the four slices:
 
 ===============  ======  =============  ============  ==========  ==========
 clock            corner  earliest (ps)  latest (ps)   skew (ps)   limit
 ===============  ======  =============  ============  ==========  ==========
-``clk``          SS      357.0          553.5         138.1       600, 100
-``clk``          FF      216.0          339.3         88.8        600, 100
-``clk_half``     SS      468.6          535.0         4.7         700, 100
-``clk_half``     FF      282.1          322.9         4.8         700, 100
+``clk``          SS      418.7          556.9         76.1        600, 100
+``clk``          FF      253.2          349.8         57.4        600, 100
+``clk_half``     SS      469.4          536.8         5.2         700, 100
+``clk_half``     FF      283.2          324.8         5.4         700, 100
 ===============  ======  =============  ============  ==========  ==========
 
-Insertion is the latest arrival and passes at both corners. Skew compares the
-mean of the early and late arrival at each pin. On ``clk`` at SS it misses the
-100 ps limit, from the slices' bank read clocks (380.8 ps at the midpoint of
-early and late) to the top's latest registers (519.0 ps). The mean arrival at the top's own registers, which the SDC's
-reference pins stand for, is written with the Liberty views
+Insertion is the latest arrival. Skew compares the mean of the early and late
+arrival at each pin; on ``clk`` at SS it runs from a slice's bank read clock
+(446.2 ps) to a dispatcher register (522.3 ps). Release 1.0 read 138.1 ps
+there, over the limit. The mean arrival at the top's own registers, which the
+SDC's reference pins stand for, is written with the Liberty views
 (``top/kiamara_dmm_insertion_CORNER.txt``). Sign-off measured it on the
-database of ``top-signoff-7`` as:
+database of ``top-signoff-12`` as:
 
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
 ===============  =========  =========  =========
-``clk``          474.9      353.3      285.9
-``clk_half``     501.7      374.3      302.7
+``clk``          483.2      359.0      290.2
+``clk_half``     502.4      375.0      303.5
 ===============  =========  =========  =========
 
 The slice's own mean insertion is 290.4 ps at SS and 178.1 ps at FF

@@ -929,12 +929,13 @@ step before left:
   step before where one feeds it alone. The placement estimate was off by up
   to 36 ps at a leaf in the routed top, the global-routing estimate by up to
   22 ps.
-* On the routed database, the ECO below swaps the leaves at the ends. The flat clock report
-of the routed design (``runs/flat_clocks.txt``, ``top-signoff-7`` with
-``slice-signoff-8``) gives 553.5 ps of insertion on ``clk`` and 535.0 ps on
-``clk_half`` at SS, 138.1 ps of skew on ``clk`` at SS, from the slices' bank
-read clocks to the top's latest registers, which misses the 100 ps limit, and
-4.7 ps on ``clk_half``.
+* On the routed database, the ECO below swaps the leaves at the ends.
+
+The flat clock report of the routed design (``runs/flat_clocks.txt``, ``top-signoff-12`` with
+``slice-signoff-11``) gives 556.9 ps of insertion on ``clk`` and 536.8 ps on
+``clk_half`` at SS, and 76.1 ps of skew on ``clk`` at SS (57.4 ps at FF), from
+a slice's bank read clock to a dispatcher register, and 5.2 ps on
+``clk_half``. Release 1.0, before these steps, read 138.1 ps on ``clk`` at SS.
 
 Hold is checked at FF and SS with 10 ps of uncertainty. The top's repair aims
 5 ps above that, because a 15 ps margin put hold buffers on 13,600 scan shift
