@@ -41,8 +41,8 @@ figures are in its own section below.
 | setup / hold slack, top | at least 0 | setup +8.9 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 32.1 ps against 44.45 ps | `top-signoff-12` |
 | clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 556.9 ps / 536.8 ps at most | `runs/flat_clocks.txt` (`top-signoff-12`, `slice-signoff-11`) |
 | skew across partitions and top | 100 ps at most | flat, routed: 76.1 ps at SS, 57.4 ps at FF (release 1.0: 138.1 ps at SS, failed) | `runs/flat_clocks.txt` (`top-signoff-12`, `slice-signoff-11`) |
-| flat setup / hold, both modes, SS and FF | at least 0 | setup +4.1 ps (inside the slices), hold +2.1 ps (top); inside a slice copy hold +4.0 ps at FF | `runs/flat_timing.txt` (`top-signoff-8`, `slice-signoff-9`) |
-| SLVT share of all cells | 25% at most | 11.31% of the cells, 9.70% of the area (slice 14.83%, top 8 cells) | `runs/slvt_share.txt` (`top-signoff-8`, `slice-signoff-9`) |
+| flat setup / hold, both modes, SS and FF | at least 0 | setup +1.3 ps (top, `u_exchange/forwarded[1][4]`), hold +2.6 ps (top); inside a slice copy hold +4.4 ps at FF | `runs/flat_timing.txt` (`top-signoff-12`, `slice-signoff-11`) |
+| SLVT share of all cells | 25% at most | 11.29% of the cells, 9.66% of the area (slice 14.79%, top 30 cells) | `runs/slvt_share.txt` (`top-signoff-12`, `slice-signoff-11`) |
 | static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.35% VDD, 0.43% VSS; top 0.97% VDD, 1.11% VSS | `slice-signoff-11`; `top-signoff-12` |
 | power, workload | not specified | slice 28.3 mW at TT; top 148.3 mW with each slice's 28.3 mW | `slice-signoff-11`; `top-signoff-12` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
@@ -94,9 +94,12 @@ Open:
 - `make signoff` and `make handoff` from a clean checkout on the current flow
   files, and a release from them. The top's layout takes about four hours
   (detailed routing 2 h 13 min at 10 threads in `top-route-7`).
-- Project checks on the sixth layout: see the runs record of that name for
-  flat timing, scan shift, the four-state reset check, reset slack and the
-  SLVT share, each with its run.
+- On the sixth layout, flat timing (setup +1.3 ps at SS, hold +2.6 ps at FF),
+  the flat clock report, the scan shift through all 20 chains, the SLVT share
+  and the four-state reset check passed (`runs/`, each naming its run); the
+  reset slack and the slice's own scan shift were still running when this was
+  written. Flat setup keeps only 1.3 ps, against +8.9 ps in the top's own run:
+  the paths from the slices into `u_exchange` read worse flat.
 - Release 1.0 went out with the flat skew open (see Release 1.0 below).
 
 Known weaknesses:
