@@ -95,10 +95,9 @@ Open:
   files, and a release from them. The top's layout takes about four hours
   (detailed routing 2 h 13 min at 10 threads in `top-route-7`).
 - On the sixth layout, flat timing (setup +1.3 ps at SS, hold +2.6 ps at FF),
-  the flat clock report, the scan shift through all 20 chains, the SLVT share
-  and the four-state reset check passed (`runs/`, each naming its run); the
-  reset slack and the slice's own scan shift were still running when this was
-  written. Flat setup keeps only 1.3 ps, against +8.9 ps in the top's own run:
+  the flat clock report, the scan shift through all 20 chains and the slice's
+  four, the SLVT share, the worst slack from every reset register and the
+  four-state reset check passed (`runs/`, each naming its run). Flat setup keeps only 1.3 ps, against +8.9 ps in the top's own run:
   the paths from the slices into `u_exchange` read worse flat.
 - Release 1.0 went out with the flat skew open (see Release 1.0 below).
 
