@@ -179,14 +179,21 @@ top-signoff:
 	signoff run signoff/kiamara_dmm.toml -j $(SIGNOFF_CORES) --record --out build/signoff/kiamara_dmm
 
 # every level from its RTL to GDS, then each level's whole run and the project's own
-# checks; a failing step doesn't stop the ones after it
-SIGNOFF_STEPS := slice-signoff top-signoff scan-shift-slice scan-shift-top xcheck flat-timing flat-clocks reset-slack slvt-share
+# checks; a failing step doesn't stop the ones after it. The slice's run and its scan
+# shift go on beside the top's layout (its log in build/signoff_slice.log), and end
+# before the top's run, whose levels check reads the slice's report.
+SIGNOFF_SLICE_STEPS := slice-signoff scan-shift-slice
+SIGNOFF_STEPS := top-signoff scan-shift-top xcheck flat-timing flat-clocks reset-slack slvt-share
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-abstract-final
-	$(MAKE) top-layout
-	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status
+	status=0; \
+	( s=0; for step in $(SIGNOFF_SLICE_STEPS); do $(MAKE) $$step || s=1; done; exit $$s ) \
+	  > build/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-layout || status=1; \
+	wait $$slice || status=1; cat build/signoff_slice.log; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status
 
 # scan shift through every chain of the gate-level netlists
 SCAN_SLICE_NETLIST ?= $(SLICE_WORK)/results/asap7/dmm_slice/base/6_final.v
