@@ -1,13 +1,11 @@
 Kiamara-DMM design review
 =========================
 
-The plan was reviewed twice before design work, and once more for the changes
-made while the design was built, each time by reviewers who had no part in it
-and were given only the requirements and the plan. They worked
-concrete cases through the plan and reported the faults they could show. Every
-fault below held for the plan as it then stood, and the plan was changed. The
-last column names the testbench run, RTL assertion or flow run that covers the
-case. Runs of the testbench are named by their ``+test`` argument.
+The plan was reviewed before design work by working concrete cases through it,
+and the changes made while the design was built were reviewed the same way.
+Every fault below held for the plan as it then stood, and the plan was changed.
+The last column names the testbench run, RTL assertion or flow run that covers
+the case. Runs of the testbench are named by their ``+test`` argument.
 
 First review
 ------------
@@ -122,7 +120,7 @@ DR-25  low       Delivery and release promises are false for requests    The int
 DR-26  low       The list of waits left out a head waiting on a half     The wait is in the list. A half slot is ended only by the     ``+test=fill`` (dispatch between beats)
                  slot.                                                   fabric's beat 1.
 DR-27  low       What AXI accesses do during a core reset alone is not   The interface states that the AXI interface keeps working     ``+test=reset_core`` (STATUS read during
-                 given.                                                  and the counters read 0.                                      reset)
+                 given.                                                  and the counters read 0 once the reset clears them.           reset)
 DR-28  low       The choice of slice for a producer without a free       Round robin runs over the slices with a credit and, for a     ``+test=strip`` (three lanes held low)
                  record was not stated.                                  producer, a free record.
 =====  ========  ======================================================  ============================================================  ==========================================
