@@ -42,12 +42,14 @@ DR-8   medium    An AXI reset while requests wait behind zero credits    The wid
 DR-9   medium    A read of a slot that is being refilled takes one row   A block read takes both rows in two cycles and is never       ``+test=fill``
                  of the old block and one of the new.                    split by a fill. Slot states hold a request at dispatch
                                                                          between the two beats of a refill.
-DR-10  medium    The clock insertion split assumed an LVT tree while     LVT is named first, so flops and clock buffers are LVT. The   the slice's tree (``slice-route-1``, 290 ps
-                 the plan named RVT first, breaking the 600 ps limit.    slice's insertion is taken from its own clock tree run.       at SS) and the flat clock report
-                                                                                                                                       (``top-signoff-7``, 553.5 ps at SS)
-DR-11  medium    The size ceiling of sign-off is twice the planned       No change to the limit. ``LANES`` is set from the first        runs table, first synthesis of each level
-                 cells per level, so a netlist too large to place at     synthesis and the floorplan holds 54%.
-                 54% would pass the size check.
+DR-10  medium    The clock insertion split assumed an LVT tree while     LVT is named first, so flops and clock buffers are LVT. The   the slice's routed views
+                 the plan named RVT first, breaking the 600 ps limit.    slice's insertion is taken from its own clock tree run.       (``slice-signoff-10``, 290.8 ps at SS) and
+                                                                                                                                       the flat clock report
+                                                                                                                                       (``top-signoff-12``, 556.9 ps at SS)
+DR-11  medium    Sign-off's size check allows 1.5 times the planned      No change to the limit. ``LANES`` is set from the first       runs table, first synthesis of each level
+                 cells of a level (72,000 for the 48,000 now planned     synthesis and the floorplan holds 54%.
+                 at each level), so a netlist too large to place at
+                 54% would pass it.
 =====  ========  ======================================================  ============================================================  ==========================================
 
 Second review
@@ -95,26 +97,26 @@ DR-18  medium    The specification and the interface gave different      Both st
 DR-19  medium    Two fills of one slot interleaved beat by beat leave a  The interface forbids beat 0 of a slot while an earlier fill  a rule on the fabric, in the interface's
                  block made of both, and a stale beat 1 after a core     of that slot is between its beats, and a beat 1 left over     Block fill section. The bench never breaks
                  reset completes a newer fill.                           from before a core reset.                                     it
-DR-20  low       The instant of the orphan check on beat 1 is not        Closed in the specification (Block buffer pipeline).          ``+test=cycle_exact`` (orphan counts and the
-                 stated, so an error count can depend on read traffic.   Beat 1 is checked when it is the oldest beat in the fill      credit cycle of every beat)
+DR-20  low       The instant of the orphan check on beat 1 is not        Closed in the specification (Block buffer pipeline).          ``+test=cycle_exact`` (orphan counts and
+                 stated, so an error count can depend on read traffic.   Beat 1 is checked when it is the oldest beat in the fill      the credit cycle of every beat)
                                                                          buffer, and an orphan leaves at once, so a beat 1 behind
                                                                          another of its slot is always an orphan.
 DR-21  high      A consumer whose forward level equals its own level     Held for the specification only. The decode already ends      ``+test=exchange``, last segment, which
                  can end its decode before its last forwarded vertices   only once every forwarded vertex is taken, and the            fails on a copy of the slice without the
                  arrive, and the late vertex is then taken by the next   specification now says so.                                    hold
                  consumer on that slice.
-DR-22  medium    The edge at which ``req_ready`` falls, and at which     Closed in the specification (Registers and resets).           ``+test=cycle_exact`` (the falling edge and
-                 the table takes its reset values, after a reset is      Counted from the first edge that samples the reset low,       a request taken at edge 4). Every run checks
-                 first sampled low is not given.                         ``req_ready`` falls at edge 4 of either reset and the         ``req_ready`` low after edge 4
+DR-22  medium    The edge at which ``req_ready`` falls, and at which     Closed in the specification (Registers and resets).           ``+test=cycle_exact`` (the falling edge
+                 the table takes its reset values, after a reset is      Counted from the first edge that samples the reset low,       and a request taken at edge 4). Every run
+                 first sampled low is not given.                         ``req_ready`` falls at edge 4 of either reset and the         checks ``req_ready`` low after edge 4
                                                                          table takes its reset values at edge 5.
 DR-23  medium    An 890 ps input budget on ``rst_n`` cannot be met in    Both resets are asynchronous inputs into their                ``signoff run --early`` (constrained,
                  an 889 ps period.                                       synchronizers, bounded by ``set_max_delay`` with a written    exceptions) at both levels, in CI
                                                                          reason.
 DR-24  low       The format table is written on ``clk_half`` at the      ``clk_half`` gets a tree of its own over all 384 registers,   the top's clock tree run (``top-cts-7``)
                  west end of the band, while the plan gave ``clk_half``  the format table at the west end of the band included, and    and the flat clock report
-                 a small tree in the south arm only.                     delay buffers at its port toward the core clock's mean        (``runs/flat_clocks.txt``, ``top-signoff-7``):
-                                                                         arrival. The specification's Clock tree section states        4.7 ps of skew on ``clk_half`` at SS and
-                                                                         the rule.                                                     4.8 ps at FF
+                 a small tree in the south arm only.                     delay buffers at its port toward the core clock's mean        (``runs/flat_clocks.txt``,
+                                                                         arrival. The specification's Clock tree section states        ``top-signoff-12``), with 5.2 ps of skew
+                                                                         the rule.                                                     on ``clk_half`` at SS and 5.4 ps at FF
 DR-25  low       Delivery and release promises are false for requests    The interface excepts requests that a core reset clears.      ``+test=reset_core``
                  that a core reset clears.
 DR-26  low       The list of waits left out a head waiting on a half     The wait is in the list. A half slot is ended only by the     ``+test=fill`` (dispatch between beats)

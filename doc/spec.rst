@@ -127,9 +127,9 @@ Request
 
 A request is 448 bits.
 
-==========  ============================================================
+==========  ==================================================================
 bits        field
-==========  ============================================================
+==========  ==================================================================
 6:0         block slot (0 to 127)
 10:7        format table index
 24:11       tag, returned with every micro-vertex
@@ -144,7 +144,7 @@ bits        field
 415:272     directions, corner ``k`` component ``c`` at ``272 + 16*(3k+c)``
 431:416     scale
 447:432     bias
-==========  ============================================================
+==========  ==================================================================
 
 Components are ordered x, y, z (``c`` = 0, 1, 2). An edge field of 3 names no
 edge: the mark is void and an invalid-edge error is counted.
@@ -332,14 +332,14 @@ rows 20 to 32, level 5         4 to 6    ``r + 29``
 Row 0 holds anchor 0 and is written once per request. Addresses 62 and 63 are
 not used. Each bank sees at most one read and one write per cycle:
 
-==================  ===============================  =====================================================
+==================  ===============================  ===============================================================================================
 access              banks                            cycle
-==================  ===============================  =====================================================
+==================  ===============================  ===============================================================================================
 parent row read     four banks of the decode half    the two cycles before a level, and the issue cycle of the last chunk of each even row
 row write           the banks holding the row        two cycles after the row's last chunk issues; a row of more than 20 values takes a second cycle
 forwarded write     one bank, one slot by mask       the cycle after the vertex is taken, which has no row write
 stream read         one bank of the stream half      every cycle of a stream
-==================  ===============================  =====================================================
+==================  ===============================  ===============================================================================================
 
 The write enable, address and mask of each bank come from registers of its
 half, which are loaded in the cycle before the write. The write data is taken
@@ -388,8 +388,8 @@ decode total                                      115
 On an idle slice the first micro-vertex leaves 8 cycles after the last write,
 which is 124 cycles after the last block beat at the port. A request that
 produces edge 1 takes 8 more cycles, because its two last-row chunks wait for
-the edge output to drain. The level-5 decode latency for other lane counts, measured
-without exchange stalls:
+the edge output to drain. The level-5 decode latency for other lane counts, as
+the RTL's pipeline gives it without exchange stalls, is as follows:
 
 =========  ===  ===  ===  ===  ===  ===  ===  ===  ===
 ``LANES``  4    5    6    7    8    9    10   11   12
@@ -581,9 +581,9 @@ station placement of the request. The descriptor beats are read from the
 request's queue entry, beat ``b`` in cycle ``b`` through a select register for
 each entry and beat, into the descriptor register at the west end of the band.
 
-==========  ====================================================================
+==========  ============================================================================================================
 cycle       event
-==========  ====================================================================
+==========  ============================================================================================================
 -3          earliest handshake at the west port for a request that finds the queue empty
 -1          dispatch decision
 0           dispatch register holds the request, both macros address row ``2s``
@@ -593,7 +593,7 @@ cycle       event
 4           first block beat in the slice's input register (limit 6)
 4           earliest next dispatch to another slice
 6           earliest next dispatch to the same slice
-==========  ====================================================================
+==========  ============================================================================================================
 
 Descriptor beats use four consecutive cycles: cycles 1 to 4 for slices 0 and 2,
 and cycles 2 to 5 for slices 1 and 3, which take the descriptor bus through a
@@ -636,14 +636,14 @@ bits 511:256 of row ``2s`` for one more cycle. The shared read bus then carries
 the block beats in order, one per cycle, and only the launch register of the
 dispatched slice loads them.
 
-=====  ===============================  ====================================
+=====  ===============================  ==========================================
 cycle  read bus                         source
-=====  ===============================  ====================================
+=====  ===============================  ==========================================
 2      beat 0, block bits 255:0          read register, ``u_buf_a`` row ``2s``
 3      beat 1, block bits 511:256        hold register, ``u_buf_b`` row ``2s``
 4      beat 2, block bits 767:512        read register, ``u_buf_a`` row ``2s + 1``
 5      beat 3, block bits 1023:768       read register, ``u_buf_b`` row ``2s + 1``
-=====  ===============================  ====================================
+=====  ===============================  ==========================================
 
 A request for an empty slot reads the macros as usual and drives zeros on the
 read bus. An immediate assertion in the RTL checks that the first beat is on
@@ -779,18 +779,19 @@ Sizes are given in sign-off's count of logic cells. The first estimates were
 24,000 cells for a slice and 15,000 for the top. No function was cut and
 nothing was added to bring the design to either figure.
 
-A slice holds about 37,000 logic cells (36,741 in ``slice-signoff-8``). Its
-size comes from what it must hold and compute. It has 5,846 scan flops, 3,072
-of them in the two descriptor stores and two block stores that let a request
-land while the one before it streams, and the position datapath carries the
-base and direction sums of three components through seven stages. A lane is about 260
-cells, so ``LANES`` cannot bring the slice near the first estimate: four lanes
+A slice holds about 37,000 logic cells (36,733 in ``slice-signoff-12``). Its
+size comes from what it must hold and compute. It has 5,846 scan flops in the
+same run, 3,072 of them in the two descriptor stores and two block stores that
+let a request land while the one before it streams, and the position datapath
+carries the base and direction sums of three components through seven stages.
+A lane is about 260 cells, so ``LANES`` cannot bring the slice near the first estimate: four lanes
 would save about 1,000 cells and add 62 cycles to a level-5 decode. ``LANES``
 stays at 8.
 
 The top holds about 45,000 to 48,000 cells. Its synthesis gives about 47,500
-(47,529 cells in ``top-signoff-7``, 44,443 of them logic cells). The top has 15,955 scan flops
-(``top-signoff-7``), most of them in storage that the function needs:
+(47,529 cells in ``top-signoff-12``, 44,443 of them logic cells). The top has
+15,955 scan flops of its own in the same run, most of them in storage that the
+function needs:
 
 =========================================  ===========================
 storage                                    bits
@@ -805,10 +806,15 @@ fill buffer                                2 x 512 = 1,024
 Floorplan
 ---------
 
-The slice is 116.64 x 112.86 um. Its first synthesis gave about 4,970 um2 of
-cells besides the eight banks (1,873 um2), and the core is sized so that both
-fill 54% of it at the floorplan (12,673 um2 of core). After routing they fill
-65.2% of it (``slice-signoff-6``). The banks (8.36 x 28 um each) stand along the
+The slice is 116.64 x 112.86 um, with a core of 114.48 x 110.7 um
+(12,673 um2). The core is sized so that the synthesized cells and the eight
+banks fill 54% of it at the floorplan. The first synthesis gave 5,107 um2 of
+cells besides the banks (``slice-synth-1``), before the position datapath was
+rewritten. In the build of ``slice-signoff-12`` the synthesized cells take
+5,020 um2 and the banks 1,873 um2 at the floorplan, 54.4% of the core. After
+routing the cells (6,309.6 um2) and the banks (1,872.6 um2) fill 64.6% of the
+core in the same run, or 65.3% with the 92 um2 of tap cells that the flow's
+final report also counts. The banks (8.36 x 28 um each) stand along the
 south edge in four mirrored pairs. The two banks of a pair face their pins
 toward a shared channel that opens north toward the lanes, and the channel is
 sized for about five hold buffers on every bank input that logic drives. The
@@ -828,11 +834,11 @@ slice heights and the planned 32 um band, 257.72 um, rounded up to whole
 0.054 um site grid, 309.42 um. The top is therefore 309.42 x 257.85 um
 (79,784 um2). The top logic forms a cross: a vertical column 76.14 um wide (the
 width less two slice widths) and a horizontal band 32.13 um tall. The cross
-covers 27,128 um2 and holds the two block-buffer macros (5,586 um2) and
-10,156 um2 of cells, 47.1% of the 21,542 um2 beside the macros, and the die is 85.9% full with the slices
-and macros (``top-signoff-7``). The slices fill the four quadrants, mirrored
-so that every block and clock pin faces the column and every descriptor pin
-faces the outer end of the band:
+covers 27,128 um2 and holds the two block-buffer macros (5,586 um2). In
+``top-signoff-12`` the top's own cells take 10,191 um2, 47.3% of the 21,542 um2
+beside the macros, and with the slices and macros the die is 85.8% full. The
+slices fill the four quadrants, mirrored so that every block and clock pin
+faces the column and every descriptor pin faces the outer end of the band:
 
 =============  =============  ============
 instance       quadrant       orientation
@@ -850,9 +856,10 @@ edge, and the AXI4-Lite, clock, reset and scan pins on the south edge. There is
 no plain channel between partitions.
 
 The band must carry every horizontal top signal. A count from the synthesized
-netlist with these pin sides (``make top-band-count``) gives 546 signals
-across the west edge of the column and 447 across the east edge, 50% and 41%
-of the M4 and M6 tracks of the band after the supply straps. The limit is 60%.
+netlist of ``top-place-2`` (commit 50d743a) with these pin sides
+(``make top-band-count``) gives 546 signals across the west edge of the column
+and 447 across the east edge, 50% and 41% of the M4 and M6 tracks of the band
+after the supply straps. The limit is 60%.
 
 Power grid
 ----------
@@ -866,15 +873,15 @@ drop on VSS was 1.67% (``top-signoff-1``), over the top's share below. The
 register-file banks and the block-buffer macros have their supply pins on M4,
 which M5 straps cross. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and vias
 between M8 and M9 a pitch of 0.114 um, because the default via arrays break
-the kit's via spacing rules there.
+the PDK's via spacing rules there.
 
 The 2.5% static drop is shared out as 1.5% for the top, measured to the
 slices' supply pins, and 1.0% inside a slice, since the two drops add. At the
 typical corner's 0.70 V that is 10.5 mV and 7.0 mV. The top takes the larger
 share because its mesh carries the current of all four slices and both macros
-across the die. The routed layouts drop 0.94% on VDD and 1.10% on VSS at the
-top (``top-signoff-7``) and 0.34% and 0.43% in the slice (``slice-signoff-8``),
-1.28% and 1.53% in all. For IR analysis a 64x64 bank
+across the die. The routed layouts drop 0.97% on VDD and 1.11% on VSS at the
+top (``top-signoff-12``) and 0.35% and 0.43% in the slice
+(``slice-signoff-12``), 1.32% and 1.54% in all. For IR analysis a 64x64 bank
 counts 1.2 mW and a 256x256 macro 4 mW.
 
 Clock tree
@@ -887,11 +894,11 @@ tree, with the clock gates and their registers, while the slice and SRAM clock
 pins are held off it. The four slice clock pins, which sit at the inner
 corners, are then driven by a branch of their own from one buffer at the centre
 of the die. The slices' registers see that branch's arrival plus the slice's
-own mean insertion, taken from its views (306 ps at SS after its tree, 290 ps
-routed, ``slice-route-1``), and delay buffers ahead of the branch or of the
-top's tree bring the two means within half a buffer. Each SRAM clock pin joins the buffer of its own
-net's tree, at any level, within 60 um whose arrival is nearest 45 ps before
-the registers' mean, since its inputs need 50 ps of hold.
+own mean insertion, taken from its routed views (290.8 ps at SS,
+``slice-signoff-10``), and delay buffers ahead of the branch or of the top's
+tree bring the two means within half a buffer. Each SRAM clock pin joins the
+buffer of its own net's tree, at any level, within 60 um whose arrival is
+nearest 45 ps before the registers' mean, since its inputs need 50 ps of hold.
 
 ``clk_half`` gets a tree of its own over all of its 384 registers: the
 AXI4-Lite slave in the south arm and the format table, which it writes, beside
@@ -902,9 +909,9 @@ while the mean arrival at its registers leads that of ``clk`` by more than
 
 Every flop and SRAM clock pin must see at most 600 ps of insertion on ``clk``
 and 700 ps on ``clk_half``, with at most 100 ps of skew across the slices and
-the top. The slice's own tree takes its mean insertion, 290 ps at SS, and the
-top's slice branch the rest up to the top's register mean, so that the slice's
-registers share that mean. With the registers' spread held within the 100 ps
+the top. The slice's own tree takes its mean insertion, 290.8 ps at SS
+(``slice-signoff-10``), and the top's slice branch the rest up to the top's
+register mean, so that the slice's registers share that mean. With the registers' spread held within the 100 ps
 skew, the latest pin lies at most about 50 ps after a mean of at most 550 ps.
 The slice's registers spread 47.7 ps at SS in its own run (290.6 to 338.3 ps,
 ``slice-signoff-6``, the layout that ``slice-signoff-8`` signs off), and
@@ -926,9 +933,9 @@ step before left:
   the branches from -17.8 to +34.5 ps of the mean (``top-cts-10``).
 * On global routing, each leaf is measured again: one more than 30 ps early
   gets delay buffers, and one more than 30 ps late loses a delay buffer of the
-  step before where one feeds it alone. The placement estimate was off by up
-  to 36 ps at a leaf in the routed top, the global-routing estimate by up to
-  22 ps.
+  step before where one feeds it alone. In the routed top of
+  ``top-signoff-9`` the placement estimate of a register's arrival against the
+  mean was off by up to 36 ps, and the global-routing estimate by up to 22 ps.
 * On the routed database, the ECO below swaps the leaves at the ends.
 
 The flat clock report of the routed design (``runs/flat_clocks.txt``, ``top-signoff-12`` with
@@ -938,11 +945,12 @@ a slice's bank read clock to a dispatcher register, and 5.2 ps on
 ``clk_half``. Release 1.0, before these steps, read 138.1 ps on ``clk`` at SS.
 
 Hold is checked at FF and SS with 10 ps of uncertainty. The top's repair aims
-5 ps above that, because a 15 ps margin put hold buffers on 13,600 scan shift
-paths and used up repair's buffer limit before the input registers were
-mended. The slice's repair aims 15 ps above it. Port budgets have a minimum
-delay of 0 ps from the mean arrival, so the spread of the port registers around
-the mean comes out of their hold slack.
+5 ps above that, because with a 15 ps margin 13,646 scan shift paths were
+under it after the tree (``top-cts-1``), and their hold buffers used up
+repair's buffer limit before the input registers were mended. The slice's
+repair aims 15 ps above it. Port budgets have a minimum delay of 0 ps from the
+mean arrival, so the spread of the port registers around the mean comes out of
+their hold slack.
 
 Routed-database ECO
 -------------------
@@ -981,7 +989,7 @@ Every flop is a scan flop. A slice has four chains and the top four of its own
 (three on ``clk``, one on ``clk_half``), twenty in all at the top ports. In
 ``func`` mode ``test_mode`` and ``scan_en`` are 0, and every ``scan_out`` is
 gated by ``test_mode``. In ``shift`` mode both clocks carry the 100 MHz tester
-clock. Clock gates are the kit's ICG behind ``dmm_clock_gate``, with the test
+clock. Clock gates are the PDK's ICG behind ``dmm_clock_gate``, with the test
 enable on ``scan_en``.
 
 Test plan
@@ -1000,9 +1008,9 @@ of an AXI reset ``req_ready`` is low, after edge 3 no AXI channel is ready, and
 after edge 5 no AXI response is valid. ``req_ready`` stays low for three cycles
 after the later reset ends.
 
-===============  ==========================================================================
+===============  =====================================================================================================================================================================
 run              cases
-===============  ==========================================================================
+===============  =====================================================================================================================================================================
 ``workload``     sustained level-5 requests on four lanes, which give the throughput
 ``levels``       every level with widths 0 to 15 and every shift, eight level-5 requests from idle, first micro-vertex latency
 ``exchange``     every pair of produced and consumed edges, unequal levels, chains, unmatched consume marks, pairs on one slice, forwarding to the oldest consumer
@@ -1015,7 +1023,7 @@ run              cases
 ``reset_axi``    AXI resets in mid-traffic with the queue full
 ``saturate``     counter saturation and clear
 ``cycle_exact``  reset edges, counter reads that a core reset meets, the orphan check and the credit return
-===============  ==========================================================================
+===============  =====================================================================================================================================================================
 
 The reset cases and the runs that make them:
 
@@ -1053,6 +1061,6 @@ beat, and each credit must return exactly as the Block buffer pipeline section
 gives it: 4 cycles after the beat for a beat or orphan that leaves at once, and
 5 or 6 cycles when the read holds the beat or the one ahead of it.
 
-All twelve runs pass on the RTL (``top-signoff-7``), and no case of this plan
+All twelve runs pass on the RTL (``top-signoff-12``), and no case of this plan
 is a known miss. A case whose run fails stays in these tables with the failure
 noted beside it.
