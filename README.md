@@ -61,10 +61,14 @@ and macros).
 Both levels pass sign-off on the sixth layout of the top: `dmm_slice` in
 `slice-signoff-11` and `kiamara_dmm` in `top-signoff-12`, each `SIGNOFF PASS`,
 and the flat clock report passes with 76.1 ps of skew on `clk` at SS (57.4 ps
-at FF). These runs come from a working build that was resumed stage by stage;
-one `make signoff` from a clean checkout at this commit has not been run, so
-the design is **not yet signed off** as the project defines it, and release 1.0
-(below) stands as released, with its flat skew open.
+at FF). These runs come from a working build that was resumed stage by stage.
+`make signoff` from a clean checkout (flow files of 571d8f9) has so far given
+`SIGNOFF PASS` for the slice (`slice-signoff-12`, the figures of
+`slice-signoff-11` again; `slice-release-2` passes the release bars) and
+repeated the top's tree and global routing exactly (`top-cts-11`,
+`top-grt-12`). Until the top's run of that build passes, the design is **not
+yet signed off** as the project defines it, and release 1.0 (below) stands as
+released, with its flat skew open.
 
 Closed:
 
