@@ -265,9 +265,9 @@ clock            SS (ps)    TT (ps)    FF (ps)
 ``clk_half``     502.4      375.0      303.5
 ===============  =========  =========  =========
 
-The slice's own mean insertion is 290.4 ps at SS and 178.1 ps at FF
-(``slice-signoff-6``), to which the top balances its branch to the four slice
-clock pins.
+The slice's own mean insertion is 290.8 ps at SS and 178.6 ps at FF, as its
+routed views of ``slice-signoff-12`` give it, and the top balances its branch
+to the four slice clock pins to it.
 
 Resets
 ------

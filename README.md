@@ -66,7 +66,8 @@ at FF). These runs come from a working build that was resumed stage by stage.
 `SIGNOFF PASS` for the slice (`slice-signoff-12`, the figures of
 `slice-signoff-11` again; `slice-release-2` passes the release bars) and
 repeated the top's tree and global routing exactly (`top-cts-11`,
-`top-grt-12`). Until the top's run of that build passes, the design is **not
+`top-grt-12`); its detailed routing on 14 threads (`top-route-8`) is the step
+under way. Until the top's run of that build passes, the design is **not
 yet signed off** as the project defines it, and release 1.0 (below) stands as
 released, with its flat skew open.
 
