@@ -9,13 +9,11 @@ copies of the decode slice ``dmm_slice`` and the top logic in a cross between
 them. Ports, registers and protocols are given in the Kiamara-DMM interface
 document.
 
-Both levels pass sign-off on the sixth layout (``top-signoff-12``,
-``slice-signoff-11``) and the flat clock report passes (see Clocks); the block
-is not yet signed off as a whole, since ``make signoff`` from a clean checkout
-has not been run on these flow files. The hand-off views below are those of
-release 1.0. The figures below name the run that made them,
-and those that rest on the kit's typical-only SRAM and register-file views are
-marked as estimates.
+The views and figures below come from release 1.1, the build of ``make
+signoff`` and ``make handoff`` from a clean checkout (runs ``slice-signoff-12``
+and ``top-signoff-13``). Each figure names the run that made it, and those that
+rest on the PDK's typical-only SRAM and register-file views are marked as
+estimates.
 
 Hand-off views
 --------------
@@ -25,33 +23,34 @@ databases that sign-off judged and reads each one back in the tool that
 integration uses: OpenROAD for LEF, ``sta`` for Liberty, netlists, SPEF and
 SDC, and KLayout for GDS. It fails when a view is missing or its read-back
 gives an error, and for Liberty, netlists, SPEF and SDC also a warning.
-``build/handoff/readback.txt`` lists the result for
-each view and ``build/handoff/SHA256SUMS`` the checksum of each file. On the
-databases of ``top-signoff-7`` and ``slice-signoff-8`` all 23 views were built
-and read back without a failure, and so were the views of release 1.0, built
-on the release build's databases (``top-signoff-8`` and ``slice-signoff-9``).
+``build/handoff/readback.txt`` lists the result for each view and
+``build/handoff/SHA256SUMS`` the checksum of each file. For release 1.1 all
+@HANDOFF_COUNT@ views were built and read back without a failure.
 
-==================================  ===============================================================  ===================
-file                                contents                                                         run
-==================================  ===============================================================  ===================
-``top/kiamara_dmm.gds``             the assembled layout, the slice's layout merged into the top's   ``top-signoff-7``
-``top/kiamara_dmm.lef``             abstract with signal pins, supply pins on M9 and obstructions    ``top-signoff-7``
-                                    on M1 to M9
-``top/kiamara_dmm_CORNER.lib``      timing model at SS (0.63 V, 100 C), TT and FF                    ``top-signoff-7``
-``top/kiamara_dmm.v``               the top's netlist with its scan chains, the slices as            ``top-signoff-7``
-                                    ``dmm_slice`` cells
-``top/kiamara_dmm_assembled.v``     the top's netlist followed by the slice's, so that the four      ``top-signoff-7``
-                                    copies link from their netlist
-``top/kiamara_dmm_CORNER.spef``     the top's extracted parasitics at SS, TT and FF                  ``top-signoff-7``
-``top/kiamara_dmm_MODE.sdc``        constraints of the functional (``func``) and the scan shift      ``top-signoff-7``
-                                    (``shift``) mode
-``slice/dmm_slice.gds``             the slice's layout                                               ``slice-signoff-8``
-``slice/dmm_slice.lef``             abstract with pins on M4 and M5, supply pins on M6               ``slice-signoff-8``
-``slice/dmm_slice_CORNER.lib``      timing model at SS, TT and FF, the one the top was timed with    ``slice-signoff-8``
-``slice/dmm_slice.v``               the slice's netlist with its scan chains                         ``slice-signoff-8``
-``slice/dmm_slice_CORNER.spef``     the slice's extracted parasitics at SS, TT and FF                ``slice-signoff-8``
-``slice/dmm_slice_MODE.sdc``        constraints of the ``func`` and ``shift`` modes                  ``slice-signoff-8``
-==================================  ===============================================================  ===================
+========================================  ==============================================================  ====================
+file                                      contents                                                        run
+========================================  ==============================================================  ====================
+``top/kiamara_dmm.gds``                   the assembled layout, the slice's layout merged into the top's  ``top-signoff-13``
+``top/kiamara_dmm.lef``                   abstract with signal pins, supply pins on M9 and obstructions   ``top-signoff-13``
+                                          on M1 to M9
+``top/kiamara_dmm_CORNER.lib``            timing model at SS (0.63 V, 100 C), TT and FF                   ``top-signoff-13``
+``top/kiamara_dmm_insertion_CORNER.txt``  mean clock arrival at the top's registers at each corner (ps)   ``top-signoff-13``
+``top/kiamara_dmm.v``                     the top's netlist with its scan chains, the slices as           ``top-signoff-13``
+                                          ``dmm_slice`` cells
+``top/kiamara_dmm_assembled.v``           the top's netlist followed by the slice's, so that the four     ``top-signoff-13``
+                                          copies link from their netlist
+``top/kiamara_dmm_CORNER.spef``           the top's extracted parasitics at SS, TT and FF                 ``top-signoff-13``
+``top/kiamara_dmm_MODE.sdc``              constraints of the functional (``func``) and the scan shift     ``top-signoff-13``
+                                          (``shift``) mode
+``slice/dmm_slice.gds``                   the slice's layout                                              ``slice-signoff-12``
+``slice/dmm_slice.lef``                   abstract with pins on M4 and M5, supply pins on M6              ``slice-signoff-12``
+``slice/dmm_slice_CORNER.lib``            timing model at SS, TT and FF, the one the top was timed with   ``slice-signoff-12``
+``slice/dmm_slice.v``                     the slice's netlist with its scan chains                        ``slice-signoff-12``
+``slice/dmm_slice_CORNER.spef``           the slice's extracted parasitics at SS, TT and FF               ``slice-signoff-12``
+``slice/dmm_slice_MODE.sdc``              constraints of the ``func`` and ``shift`` modes                 ``slice-signoff-12``
+``readback.txt``                          the read-back result of each view                               ``make handoff``
+``SHA256SUMS``                            the checksum of each file                                       ``make handoff``
+========================================  ==============================================================  ====================
 
 Sign-off times both modes at SS and FF and computes power and IR drop at TT,
 so every corner that it uses has its SPEF. The kit's extraction has one corner, and the three SPEF files of a level are the same. A flat analysis reads
@@ -308,8 +307,8 @@ the tester clock at 100 MHz, and the ports have 2,000 ps in and out. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has 5,191
 flops, so one load takes 5,191 shift cycles (51.9 us). The lengths and
 polarities below were traced from the routed netlists and shifted in
-simulation (``runs/scan_shift_top.txt``, ``top-signoff-7`` with
-``slice-signoff-8``). An inverted chain delivers the complement of the bit it
+simulation (``runs/scan_shift_top.txt``, ``top-signoff-13`` with
+``slice-signoff-12``). An inverted chain delivers the complement of the bit it
 was given.
 
 =============  ====================  ========  ==============  ==========
