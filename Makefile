@@ -170,10 +170,12 @@ xcheck:
 	scripts/xcheck.sh
 
 # whole sign-off runs; the top's levels check reads the slice's report
-SIGNOFF_CORES := 8
+# the slice's run goes on beside the top's layout, and the top's has the machine
+SLICE_SIGNOFF_CORES := 8
+SIGNOFF_CORES := 14
 .PHONY: slice-signoff top-signoff
 slice-signoff:
-	signoff run signoff/dmm_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dmm_slice
+	signoff run signoff/dmm_slice.toml -j $(SLICE_SIGNOFF_CORES) --record --out build/signoff/dmm_slice
 
 top-signoff:
 	signoff run signoff/kiamara_dmm.toml -j $(SIGNOFF_CORES) --record --out build/signoff/kiamara_dmm
