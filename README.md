@@ -12,8 +12,8 @@ specification, the interface and the integration notes are in `doc/`, and
 
 ![kiamara_dmm after routing](runs/kiamara_dmm_route.png)
 
-The routed top level (run `top-route-5`, the routing of the layout that
-`top-signoff-7` signs off, drawn by `make top-picture` with the supply mesh and
+The routed top level (run `top-route-8`, the routing of the layout that
+`top-signoff-13` judges, drawn by `make top-picture` with the supply mesh and
 the wires hidden): the four slices in the corners, the block-buffer macros in
 the north and south arms, and the top's cells in the cross between them.
 
