@@ -58,18 +58,17 @@ and macros).
 
 ## Status
 
-Both levels pass sign-off on the sixth layout of the top: `dmm_slice` in
-`slice-signoff-11` and `kiamara_dmm` in `top-signoff-12`, each `SIGNOFF PASS`,
-and the flat clock report passes with 76.1 ps of skew on `clk` at SS (57.4 ps
-at FF). These runs come from a working build that was resumed stage by stage.
-`make signoff` from a clean checkout (flow files of 571d8f9) has so far given
-`SIGNOFF PASS` for the slice (`slice-signoff-12`, the figures of
-`slice-signoff-11` again; `slice-release-2` passes the release bars) and
-repeated the top's tree and global routing exactly (`top-cts-11`,
-`top-grt-12`); its detailed routing on 14 threads (`top-route-8`) is the step
-under way. Until the top's run of that build passes, the design is **not
-yet signed off** as the project defines it, and release 1.0 (below) stands as
-released, with its flat skew open.
+`make signoff` from a clean checkout with an empty `build/` (flow files of
+571d8f9) gave `SIGNOFF PASS` at both levels: `dmm_slice` in `slice-signoff-12`
+(28 checks) and `kiamara_dmm` in `top-signoff-13` (29 checks), each with the
+figures of `slice-signoff-11` and `top-signoff-12` again (`runs/signoff.csv`
+unchanged); `slice-release-2` passes the release bars. The SLVT share (11.29%)
+and the four-state reset check passed on the same databases. The make was
+stopped after the top's run so that the rest of the project's checks (scan
+shift, flat timing, flat clocks, reset slack) and `make handoff` could run side
+by side; their results on this build had not all been recorded when this was
+written, so the design is **not yet signed off** until they land. Release 1.0
+(below) stands as released, with its flat skew open.
 
 Closed:
 
