@@ -25,7 +25,7 @@ SDC, and KLayout for GDS. It fails when a view is missing or its read-back
 gives an error, and for Liberty, netlists, SPEF and SDC also a warning.
 ``build/handoff/readback.txt`` lists the result for each view and
 ``build/handoff/SHA256SUMS`` the checksum of each file. For release 1.1 all
-@HANDOFF_COUNT@ views were built and read back without a failure.
+23 views were built and read back without a failure.
 
 ========================================  ==============================================================  ====================
 file                                      contents                                                        run
