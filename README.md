@@ -64,10 +64,11 @@ and macros).
 figures of `slice-signoff-11` and `top-signoff-12` again (`runs/signoff.csv`
 unchanged); `slice-release-2` passes the release bars. The SLVT share (11.29%)
 and the four-state reset check passed on the same databases, the flat clock
-report reads 76.1 ps of skew on `clk` at SS (insertion 556.9 ps), and `make
+report passes (76.1 ps of skew on `clk` at SS, 57.4 ps at FF, insertion
+556.9 ps), and `make
 handoff` built all 23 views and read each back without a failure. The make was
 stopped after the top's run so that the rest of the project's checks (scan
-shift, flat timing, flat clocks, reset slack) and `make handoff` could run side
+shift, flat timing, flat clocks, reset slack) and the top's `--release` run and `make handoff` could run side
 by side; their results on this build had not all been recorded when this was
 written, so the design is **not yet signed off** until they land. Release 1.0
 (below) stands as released, with its flat skew open.
