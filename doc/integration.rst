@@ -73,8 +73,9 @@ The views need the following care:
   set its path divider to ``|`` for the read. Read against the Verilog netlist,
   ``sta`` needs no setting.
 * Both levels use cells of all three threshold voltages of the kit. The top's
-  own flow places LVT and RVT cells, and its routed-database ECO puts eight
-  clock buffers ahead of late fill input registers in SLVT (see the
+  own flow places LVT and RVT cells, and its routed-database ECO moves 30
+  clock buffers to SLVT in ``top-signoff-13`` (12 leaves, one branch buffer and
+  17 delay buffers, ahead of late registers and of port registers; see the
   specification, section Routed-database ECO), so reading the top's netlist
   needs the kit's SLVT Liberty and LEF as well as the slice's.
 * The kit has no layout for the block-buffer macros (``fakeram7_256x256``) or
@@ -191,9 +192,9 @@ The minimum of 0 ps on an input counts as if the top's launch register were
 clocked at the mean arrival and its data reached the pin at once, and the
 minimum of 0 ps on an output as if the top's capture register were clocked at
 the mean arrival and needed no hold time. Flat timing of the routed design
-(``runs/flat_timing.txt``, ``top-signoff-7`` with ``slice-signoff-8``) holds at
-every slice input: the worst hold inside a slice copy is +4.0 ps at FF, 5.2 ps
-less than the slice's own run. On the earlier fourth layout (``top-signoff-2``)
+(``runs/flat_timing.txt``, ``top-signoff-13`` with ``slice-signoff-12``) holds at
+every slice input: the worst hold inside a slice copy is +4.4 ps at FF, 6.2 ps
+less than the slice's own run (+10.6 ps). On the earlier fourth layout (``top-signoff-2``)
 it read -6.3 ps at FF on five input registers of ``u_slice1`` fed by
 ``blk_data``, which reached the pin 33.9 ps ahead of the mean arrival. The
 earliest arrivals of the other groups
@@ -348,14 +349,16 @@ the specification's 4 mW for each block-buffer macro and 1.2 mW for each bank
 =========  ===================  ==================  =================  ==================
 rail       top (limit 1.5%)     slice (limit 1.0%)  sum                run
 =========  ===================  ==================  =================  ==================
-``VDD``    0.94% (6.55 mV)      0.34% (2.41 mV)     1.28%              ``top-signoff-7``,
-                                                                       ``slice-signoff-8``
-``VSS``    1.10% (7.73 mV)      0.43% (3.03 mV)     1.53%              as above
+``VDD``    0.97% (6.79 mV)      0.35% (2.42 mV)     1.32%              ``top-signoff-13``,
+                                                                       ``slice-signoff-12``
+``VSS``    1.11% (7.78 mV)      0.43% (3.04 mV)     1.54%              as above
 =========  ===================  ==================  =================  ==================
 
-The worst point of each rail at the top is a slice's supply terminal. The top's
-own cells read at most 7.03 mV (1.00%) on ``VSS``, at the row ends beside the
-east edge of the north block-buffer macro, and 0.63 mV on average. ``make
+In ``top-signoff-13`` the worst point of ``VSS`` at the top is the supply
+terminal of ``u_slice2`` (7.78 mV); the top's own cells read at most 6.42 mV
+on ``VSS`` and 0.72 mV on average. The worst point of ``VDD`` is a hold buffer
+of the top at (180.4, 230.9) um, beside the north block-buffer macro, at
+6.79 mV, with the slices' terminals at 6.6 mV at most. ``make
 ir-maps`` draws each rail from sign-off's solver output, and the map of ``VSS``
 is in the Kiamara-DMM runs, section Static drop map of the top.
 
@@ -366,10 +369,10 @@ typical-only views:
 ========================================  ============  ===================
 part                                      power (mW)    run
 ========================================  ============  ===================
-whole block                               145.8         ``top-signoff-7``
-four slices and two block-buffer macros   126.8         ``top-signoff-7``
-one slice                                 28.1          ``slice-signoff-8``
-eight banks of one slice                  15.3          ``slice-signoff-8``
+whole block                               148.3         ``top-signoff-13``
+four slices and two block-buffer macros   127.5         ``top-signoff-13``
+one slice                                 28.3          ``slice-signoff-12``
+eight banks of one slice                  15.3          ``slice-signoff-12``
 ========================================  ============  ===================
 
 Estimates
