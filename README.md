@@ -21,57 +21,54 @@ the north and south arms, and the top's cells in the cross between them.
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified
 uncertainty unless stated. "Run" names the record in `runs/`. The layout rows
-come from `top-signoff-12` (commit eb0a814, the sixth layout) and
-`slice-signoff-11` (commit 6b00fc5, the slice of `slice-signoff-10`), with the
-project's own checks run by the steps of `make signoff` on the same databases.
-That build was resumed stage by stage in a working folder; `make signoff` from
-a clean checkout has not been run at these commits (see Status). Release 1.0's
-figures are in its own section below.
+come from release 1.1: one `make signoff` from a clean checkout with an empty
+`build/` (flow files of commit 571d8f9, the sixth layout), whose sign-off runs
+are `slice-signoff-12` and `top-signoff-13`, with the project's own checks run
+by the steps of `make signoff` on the same databases. Release 1.0's figures are
+in its own section below.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
 | bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-9`; `signoff run --only bench,coverage,mutants` at 9311d21 |
-| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-11`, `top-signoff-12` |
+| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-12`, `top-signoff-13` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff run --only bench,coverage,mutants` at 9311d21 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
 | line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-1`; 9311d21 |
-| setup slack, func, slice | at least 0 | +3.1 ps at SS, extracted | `slice-signoff-11` |
-| hold slack, slice, both modes, SS and FF | at least 0 | +10.6 ps (worst of both modes and corners) | `slice-signoff-11` |
-| setup / hold slack, top | at least 0 | setup +8.9 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 32.1 ps against 44.45 ps | `top-signoff-12` |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 556.9 ps / 536.8 ps at most | `runs/flat_clocks.txt` (`top-signoff-12`, `slice-signoff-11`) |
-| skew across partitions and top | 100 ps at most | flat, routed: 76.1 ps at SS, 57.4 ps at FF (release 1.0: 138.1 ps at SS, failed) | `runs/flat_clocks.txt` (`top-signoff-12`, `slice-signoff-11`) |
-| flat setup / hold, both modes, SS and FF | at least 0 | setup +1.3 ps (top, `u_exchange/forwarded[1][4]`), hold +2.6 ps (top); inside a slice copy hold +4.4 ps at FF | `runs/flat_timing.txt` (`top-signoff-12`, `slice-signoff-11`) |
-| SLVT share of all cells | 25% at most | 11.29% of the cells, 9.66% of the area (slice 14.79%, top 30 cells) | `runs/slvt_share.txt` (`top-signoff-12`, `slice-signoff-11`) |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.35% VDD, 0.43% VSS; top 0.97% VDD, 1.11% VSS | `slice-signoff-11`; `top-signoff-12` |
-| power, workload | not specified | slice 28.3 mW at TT; top 148.3 mW with each slice's 28.3 mW | `slice-signoff-11`; `top-signoff-12` |
+| setup slack, func, slice | at least 0 | +3.1 ps at SS, extracted | `slice-signoff-12` |
+| hold slack, slice, both modes, SS and FF | at least 0 | +10.6 ps (worst of both modes and corners) | `slice-signoff-12` |
+| setup / hold slack, top | at least 0 | setup +8.9 ps at SS; hold +1.8 ps at FF (worst of both modes); no pin over the slew limit; port skew 32.1 ps against 44.45 ps | `top-signoff-13` |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 556.9 ps / 536.8 ps at most | `runs/flat_clocks.txt` (`top-signoff-13`, `slice-signoff-12`) |
+| skew across partitions and top | 100 ps at most | flat, routed: 76.1 ps at SS, 57.4 ps at FF (release 1.0: 138.1 ps at SS, failed) | `runs/flat_clocks.txt` (`top-signoff-13`, `slice-signoff-12`) |
+| flat setup / hold, both modes, SS and FF | at least 0 | setup +1.3 ps (top, `u_exchange/forwarded[1][4]`), hold +2.6 ps (top); inside a slice copy hold +4.4 ps at FF | `runs/flat_timing.txt` (`top-signoff-13`, `slice-signoff-12`) |
+| SLVT share of all cells | 25% at most | 11.29% of the cells, 9.66% of the area (slice 14.79%, top 30 cells) | `runs/slvt_share.txt` (`top-signoff-13`, `slice-signoff-12`) |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.35% VDD, 0.43% VSS; top 0.97% VDD, 1.11% VSS | `slice-signoff-12`; `top-signoff-13` |
+| power, workload | not specified | slice 28.3 mW at TT; top 148.3 mW with each slice's 28.3 mW | `slice-signoff-12`; `top-signoff-13` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-11`; `top-signoff-12` |
-| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-11`; `top-signoff-12` |
+| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,443 (bar 72,000) | `slice-signoff-12`; `top-signoff-13` |
+| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-12`; `top-signoff-13` |
 
-Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,303 um2 of
-cells and 1,873 um2 of banks (65.2% of the core, `slice-signoff-6`); the top is
-309.42 x 257.85 um (79,784 um2) with the four slices in its corners and
-10,156 um2 of its own cells (`top-signoff-7`, 85.9% utilization with the slices
-and macros).
+Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,310 um2 of
+cells and 1,873 um2 of banks (65.3% of the core with the tap cells,
+`slice-signoff-12`); the top is 309.42 x 257.85 um (79,784 um2) with the four
+slices in its corners and 10,191 um2 of its own cells (`top-signoff-13`, 85.9%
+utilization with the slices and macros).
 
 ## Status
 
-`make signoff` from a clean checkout with an empty `build/` (flow files of
-571d8f9) gave `SIGNOFF PASS` at both levels: `dmm_slice` in `slice-signoff-12`
-(28 checks) and `kiamara_dmm` in `top-signoff-13` (29 checks), each with the
-figures of `slice-signoff-11` and `top-signoff-12` again (`runs/signoff.csv`
-unchanged); `slice-release-2` passes the release bars. The SLVT share (11.29%)
-and the four-state reset check passed on the same databases, the flat clock
-report passes (76.1 ps of skew on `clk` at SS, 57.4 ps at FF, insertion
-556.9 ps), and `make
-handoff` built all 23 views and read each back without a failure. The make was
-stopped after the top's run so that the rest of the project's checks (scan
-shift, flat timing, flat clocks, reset slack) and the top's `--release` run and `make handoff` could run side
-by side; their results on this build had not all been recorded when this was
-written, so the design is **not yet signed off** until they land. Release 1.0
-(below) stands as released, with its flat skew open.
+Release 1.1 is **signed off** (section Release 1.1 below). One `make signoff`
+from a clean checkout with an empty `build/` (flow files of 571d8f9) gave
+`SIGNOFF PASS` at both levels, `dmm_slice` in `slice-signoff-12` (28 checks)
+and `kiamara_dmm` in `top-signoff-13` (29 checks), and every project check
+passed on the same databases: the scan shift through the slice's 4 chains and
+all 20 of the top, the four-state reset check, flat timing in both modes at SS
+and FF, the flat clock report, the worst slack from every reset register, and
+the SLVT share. `signoff run --release` passed at both levels
+(`slice-release-2`, `top-release-2`), and `make handoff` built all 23 views
+and read each back. `signoff/pending` is empty. The figures repeat those of
+`slice-signoff-11` and `top-signoff-12`, which were built stage by stage in a
+working folder (`runs/signoff.csv` unchanged).
 
 Closed:
 
@@ -90,23 +87,24 @@ Closed:
   mid-traffic, accesses in the first cycle after each reset, reads that a core
   reset meets, and the orphan check (review items DR-20, DR-22 and DR-24 are
   closed in the specification).
-- `make handoff` builds every hand-off view and reads each back with the tool
-  integration uses (release 1.0's databases; not yet rebuilt on the sixth
-  layout).
+- `make handoff` builds every hand-off view from release 1.1's databases and
+  reads each back with the tool integration uses.
 - The layout stages rerun only when their inputs change, so that a build cut
   short goes on from its last finished stage.
 
 Open:
 
-- `make signoff` and `make handoff` from a clean checkout on the current flow
-  files, and a release from them. The top's layout takes about four hours
-  (detailed routing 2 h 13 min at 10 threads in `top-route-7`).
-- On the sixth layout, flat timing (setup +1.3 ps at SS, hold +2.6 ps at FF),
-  the flat clock report, the scan shift through all 20 chains and the slice's
-  four, the SLVT share, the worst slack from every reset register and the
-  four-state reset check passed (`runs/`, each naming its run). Flat setup keeps only 1.3 ps, against +8.9 ps in the top's own run:
-  the paths from the slices into `u_exchange` read worse flat.
-- Release 1.0 went out with the flat skew open (see Release 1.0 below).
+- Small margins. Flat setup keeps +1.3 ps at SS (`runs/flat_timing.txt`),
+  against +8.9 ps in the top's own run: the paths from the slices into
+  `u_exchange` read 7.7 ps worse flat. The top's hold keeps +1.8 ps at FF
+  (`top-signoff-13`). A miss that a Vt swap cannot mend needs the top's layout
+  built again, about four hours (detailed routing 3 h 16 min at 14 threads in
+  `top-route-8`, 2 h 13 min at 10 threads in `top-route-7`).
+- The comment on the slice's floorplan in its flow configuration still gives
+  the synthesis area of an earlier slice (5,010 um2 of cells, 1,835 um2 of
+  banks); the specification's Floorplan section has the current figures.
+  Editing the comment would change the slice stages' inputs and rebuild them,
+  so it waits for the next change to the slice's flow.
 
 Known weaknesses:
 
@@ -128,7 +126,7 @@ Known weaknesses:
   scratch copy of the bench and not kept, saw in the 12
   top-level runs each reachable column written at least 14 times.
 - Cell counts are well over the first estimates: about 37,000 logic cells per
-  slice and about 47,500 at the top (47,529 in `top-signoff-7`). The specification's Size section gives
+  slice and about 47,500 at the top (47,529 synthesized in `top-signoff-13`). The specification's Size section gives
   the corrected plan and its reasons. No function was cut and nothing was
   added to reach a size.
 - The ECO times the functional mode only. OpenSTA passes no clock edge through
@@ -139,9 +137,9 @@ Known weaknesses:
   over the routed top to route a few changed nets, reported up to 913,421
   violations on wires that it kept (`top-eco-3`). A miss that a Vt swap cannot
   mend needs the layout built again.
-- The top's hold margin is small: +1.8 ps at FF (`top-signoff-7`), against
-  a flat-timing reading 0.3 ps better; the ECO keeps 2 ps on the paths it
-  touches.
+- The top's hold margin is small: +1.8 ps at FF (`top-signoff-13`), against
+  a flat-timing reading 0.8 ps better in shift mode and 0.3 ps better in the
+  functional mode; the ECO keeps 2 ps on the paths it touches.
 
 ## Building and testing
 
@@ -180,6 +178,27 @@ reaches sign-off's 90% of lines and branches at both levels, and CI checks it
 in every run (`signoff run --only coverage` inside `make ci`). A later change
 to `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit message.
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1` and is **signed off**. It was built from a clean
+checkout with an empty `build/` by `make signoff` and `make handoff` on the
+flow files of 571d8f9 (later commits change documents, run records and the
+thread counts of the sign-off runs only), and judged by `signoff run --release`
+at both levels on those databases (`runs/release_signoff.txt`, record "Clean
+build of the sixth layout" in `runs/`).
+
+| level | run | verdict |
+|---|---|---|
+| `dmm_slice` | `slice-signoff-12` (`make signoff`), `slice-release-2` (`--release`) | SIGNOFF PASS, 28 and 29 checks |
+| `kiamara_dmm` | `top-signoff-13` (`make signoff`), `top-release-2` (`--release`) | SIGNOFF PASS, 29 and 30 checks |
+| project checks | scan shift (4 and 20 chains), four-state reset check, flat timing, flat clock report, reset slack, SLVT share | pass |
+| hand-off | `make handoff` | 23 of 23 views built and read back |
+
+`signoff/pending` is empty. Open items with their figures: flat setup margin
++1.3 ps at SS and top hold margin +1.8 ps at FF (both pass, with little to
+spare); the stale area comment in the slice's flow configuration; and the
+known weaknesses listed under Status.
 
 ## Release 1.0
 
