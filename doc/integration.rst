@@ -255,15 +255,26 @@ arrival at each pin; on ``clk`` at SS it runs from a slice's bank read clock
 (446.2 ps) to a dispatcher register (522.3 ps). Release 1.0 read 138.1 ps
 there, over the limit. The mean arrival at the top's own registers, which the
 SDC's reference pins stand for, is written with the Liberty views
-(``top/kiamara_dmm_insertion_CORNER.txt``). Sign-off measured it on the
-database of ``top-signoff-12`` as:
+(``top/kiamara_dmm_insertion_CORNER.txt``), each corner in a session of its
+own on sign-off's extraction, as the midpoint of the early and late arrival at
+each register, averaged. On the database of ``top-signoff-13`` the views give:
 
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
 ===============  =========  =========  =========
-``clk``          483.2      359.0      290.2
-``clk_half``     502.4      375.0      303.5
+``clk``          443.4      337.2      276.4
+``clk_half``     491.8      368.5      299.0
 ===============  =========  =========  =========
+
+At SS the midpoint of 443.4 ps lies between a mean early arrival of 413.0 ps
+and a mean late arrival of 473.7 ps over the top's 15,571 register clock pins
+(a probe session on the same inputs, not part of the build). The
+routed-database ECO prints 483.4 ps for the same figure (``top-eco-11``),
+from the same helper in a session with both corners loaded and its own
+extraction. That figure steers only the ECO's choices, and the table's earlier
+edition (483.2 ps) matched it. The cause of the 40 ps between the two sessions
+has not been traced; the hand-off files carry the values above, from the
+sessions that also write the Liberty models.
 
 The slice's own mean insertion is 290.8 ps at SS and 178.6 ps at FF, as its
 routed views of ``slice-signoff-12`` give it, and the top balances its branch

@@ -137,6 +137,13 @@ Known weaknesses:
   over the routed top to route a few changed nets, reported up to 913,421
   violations on wires that it kept (`top-eco-3`). A miss that a Vt swap cannot
   mend needs the layout built again.
+- The top's mean clock arrival reads 483.4 ps at SS in the routed-database
+  ECO's session, which loads both corners on its own extraction, and 443.4 ps
+  in the hand-off's single-corner session on sign-off's extraction, from the
+  same helper (the integration notes, section Clocks). The ECO's choices on
+  port registers and clock leaves rest on the first; sign-off's port skew
+  (32.1 ps against 44.45 ps) and the flat clock report judge the result. The
+  cause of the 40 ps has not been traced.
 - The top's hold margin is small: +1.8 ps at FF (`top-signoff-13`), against
   a flat-timing reading 0.8 ps better in shift mode and 0.3 ps better in the
   functional mode; the ECO keeps 2 ps on the paths it touches.
