@@ -66,7 +66,10 @@ all 20 of the top, the four-state reset check, flat timing in both modes at SS
 and FF, the flat clock report, the worst slack from every reset register, and
 the SLVT share. `signoff run --release` passed at both levels
 (`slice-release-2`, `top-release-2`), and `make handoff` built all 23 views
-and read each back. `signoff/pending` is empty. The figures repeat those of
+and read each back. `make signoff` then ran once more, whole and without a stop, on the same
+build (no layout stage reran): `slice-signoff-13` and `top-signoff-14` passed
+with the same figures, every project check passed, and the make ended with
+exit status 0. `signoff/pending` is empty. The figures repeat those of
 `slice-signoff-11` and `top-signoff-12`, which were built stage by stage in a
 working folder (`runs/signoff.csv` unchanged).
 
