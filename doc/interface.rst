@@ -121,8 +121,8 @@ Registers
 ==========  =============  ======  ============  ========================================
 offset      name           access  reset         contents
 ==========  =============  ======  ============  ========================================
-0x000       ``ID``         RO      0x444D4D01    identification
-0x004       ``STATUS``     RO      --            [3:0] slice busy, [4] request queue not empty, [5] core domain in reset
+0x000       ``ID``         RO      0x444D4D02    identification, [7:0] revision (0x444D4D01 in releases 1.0 and 1.1)
+0x004       ``STATUS``     RO      --            [3:0] slice busy, [4] request queue not empty, [5] core domain in reset, [6] any ``ERRORS[k]`` nonzero (from release 1.2); [31:7] read 0
 0x008       ``CONTROL``    WO      --            [0] write 1 to clear every error counter; reads 0
 0x040+4k    ``FORMAT[k]``  RW      0x00012468    k = 0 to 15: [3:0] w1, [7:4] w2, [11:8] w3, [15:12] w4, [19:16] w5; [31:20] read 0
 0x080+4k    ``ERRORS[k]``  RO      0             k = 0 to 7: [15:0] saturating count of error event k
@@ -148,6 +148,8 @@ format write and a request on that entry          a request accepted at the edge
 AXI reset with requests queued                    queued requests keep their widths; new ones see the reset table
 error counter read while counting                 the read returns the count as it was at the ``clk_half`` edge that took the address, plus or minus the events of that one core cycle, never a torn value
 counter clear and event in one core cycle         the counter holds that cycle's events after the clear
+``STATUS`` read while an error is counted         ``STATUS[6]`` is taken from the counters as an ``ERRORS`` read is, so a read in the core cycle of the event that makes a counter nonzero may return either value
+clear and a ``STATUS`` or ``ERRORS`` read         a read whose address is taken at the edge that takes the ``CONTROL`` write returns the values from before the clear. One taken at a later edge sees the cleared counters, which keep the events of the clear's own core cycle, so ``STATUS[6]`` then reads 1 only if an event came in that cycle or later
 read and write of one register at one edge        the read returns the old value
 consume mark without a matching produce mark      edge decoded from the consumer's own block; mismatched-edge error counted
 ================================================  ==========================================================

@@ -700,8 +700,16 @@ A register write takes effect at the ``clk_half`` edge that accepts the later
 of the address and the data, and ``s_axi_bvalid`` rises one ``clk_half`` cycle
 later. Read data is registered at the edge that accepts the address. A write of
 1 to ``CONTROL[0]`` is held for one ``clk_half`` cycle and is turned into a
-single-cycle clear in the core domain by an edge detector. Error events from the
+single-cycle clear in the core domain by an edge detector. The clear acts in the
+core cycle that starts at the edge that takes the write. Error events from the
 slices and the top are registered once before they are counted.
+
+``ID`` reads 0x444D4D01 in releases 1.0 and 1.1 and 0x444D4D02 from release
+1.2, and its bits 7:0 are the revision. Release 1.2 adds the error summary in
+``STATUS[6]``, which earlier releases read as 0. The summary is 1 when any
+``ERRORS[k]`` counter is nonzero. A ``STATUS`` read takes the summary from the
+counters at the same edge as an ``ERRORS`` read, so it agrees with the counts
+that reads accepted at that edge return.
 
 Each reset synchronizer output is registered once more in every unit and once
 per slice (``rst_n`` of the slices). ``req_ready`` rises at the seventh clock
@@ -723,7 +731,7 @@ as it stood at the ``s_axi_aclk`` edge that accepted its address, and holds
 that data and its response until ``s_axi_rready`` is high, even when a core
 reset starts in between. A read of ``ERRORS[k]`` accepted at edge 4 of a core
 reset or earlier therefore returns the count, and one accepted later in the
-reset returns 0.
+reset returns 0. ``STATUS[6]`` follows the same rule.
 
 Errors
 ------
@@ -1008,6 +1016,15 @@ of an AXI reset ``req_ready`` is low, after edge 3 no AXI channel is ready, and
 after edge 5 no AXI response is valid. ``req_ready`` stays low for three cycles
 after the later reset ends.
 
+Release 1.2 is tested by its own copy of the bench. The patches in ``eco/1``
+are applied to a copy of the RTL, testbench and reference model in
+``build/eco1/src``, and the patched bench reads its cases from there. The
+release 1.1 bench and its cases are unchanged. The runs below are those of the
+release 1.2 bench, which adds checks of ``STATUS[6]`` and of the ``ID``
+revision. In every run, each check of the error counters ends with a ``STATUS``
+read. Its bit 6 must agree with the counters as last read and, where the model
+knows every count, with the model.
+
 ===============  =====================================================================================================================================================================
 run              cases
 ===============  =====================================================================================================================================================================
@@ -1018,34 +1035,37 @@ run              cases
 ``stalls``       random ``mv_ready`` at three rates
 ``fill``         empty slots, refills, two fills of one slot, a refill under a queued request, dispatch between two beats, orphan and creditless beats, a core reset between two beats
 ``formats``      table writes and an AXI reset while requests on the entry wait
-``registers``    every register, responses, strobes, write order, error events, counter clear
-``reset_core``   core resets in mid-traffic with the queue full, in functional and in test mode
+``registers``    every register, responses, strobes, write order, error events, counter clear, the ``ID`` revision, ``STATUS[6]`` with each class of error event alone, counted once and twice
+                 from a clear, ``ERRORS`` and ``STATUS`` reads whose address is taken from two core edges before to three after an orphan is counted, an orphan counted from two
+                 core edges before to three after the edge that takes a clear, and ``ERRORS`` and ``STATUS`` reads taken with a clear's write and one and two ``clk_half`` cycles after it
+``reset_core``   core resets in mid-traffic with the queue full, in functional and in test mode, ``STATUS[6]`` during a core reset and in the first cycle after it, and after an
+                 empty-slot error before and after a core reset
 ``reset_axi``    AXI resets in mid-traffic with the queue full
-``saturate``     counter saturation and clear
-``cycle_exact``  reset edges, counter reads that a core reset meets, the orphan check and the credit return
+``saturate``     counter saturation and clear, ``STATUS[6]`` at each power of two of the count, on the way to saturation, after the clear and while counting again
+``cycle_exact``  reset edges, ``ERRORS`` and ``STATUS`` reads that a core reset meets, the orphan check and the credit return
 ===============  =====================================================================================================================================================================
 
 The reset cases and the runs that make them:
 
-================================================================  ===============================
-case                                                              runs
-================================================================  ===============================
-core reset alone from idle, ``req_ready`` low after edge 4        ``cycle_exact``
-core reset in mid-traffic with the queue full                     ``reset_core``
-core reset in mid-traffic with room, a request taken at edge 4    ``cycle_exact``
-request in the first cycle after a core reset                     ``reset_core``, ``cycle_exact``
-fill beats at the first credit after a core reset                 ``cycle_exact``
-AXI read in the first cycle after a core reset                    ``reset_core``, ``cycle_exact``
-AXI reset alone from idle, ``req_ready`` low after edge 4         ``cycle_exact``
-AXI reset in mid-traffic with the queue full                      ``reset_axi``, ``formats``
-AXI reset in mid-traffic, a request taken at edge 4               ``cycle_exact``
-request and table read in the first cycle after an AXI reset      ``reset_axi``
-request and table write in the first cycle after an AXI reset     ``cycle_exact``
-``ERRORS`` read with its address at edges 0 to 6 of a core reset  ``cycle_exact``
-``ERRORS`` read held by ``s_axi_rready`` through a core reset     ``cycle_exact``
-core reset between the two beats of a fill                        ``fill``
-``rst_n`` with the synchronizers bypassed in test mode            ``reset_core``
-================================================================  ===============================
+================================================================================  ===============================
+case                                                                              runs
+================================================================================  ===============================
+core reset alone from idle, ``req_ready`` low after edge 4                        ``cycle_exact``
+core reset in mid-traffic with the queue full                                     ``reset_core``
+core reset in mid-traffic with room, a request taken at edge 4                    ``cycle_exact``
+request in the first cycle after a core reset                                     ``reset_core``, ``cycle_exact``
+fill beats at the first credit after a core reset                                 ``cycle_exact``
+AXI read in the first cycle after a core reset                                    ``reset_core``, ``cycle_exact``
+AXI reset alone from idle, ``req_ready`` low after edge 4                         ``cycle_exact``
+AXI reset in mid-traffic with the queue full                                      ``reset_axi``, ``formats``
+AXI reset in mid-traffic, a request taken at edge 4                               ``cycle_exact``
+request and table read in the first cycle after an AXI reset                      ``reset_axi``
+request and table write in the first cycle after an AXI reset                     ``cycle_exact``
+``ERRORS`` or ``STATUS`` read with its address at edges 0 to 6 of a core reset    ``cycle_exact``
+``ERRORS`` or ``STATUS`` read held by ``s_axi_rready`` through a core reset       ``cycle_exact``
+core reset between the two beats of a fill                                        ``fill``
+``rst_n`` with the synchronizers bypassed in test mode                            ``reset_core``
+================================================================================  ===============================
 
 In ``cycle_exact`` the request taken at edge 4 of a core reset is cleared, and
 the one taken at edge 4 of an AXI reset is decoded with the widths from before
@@ -1061,6 +1081,6 @@ beat, and each credit must return exactly as the Block buffer pipeline section
 gives it: 4 cycles after the beat for a beat or orphan that leaves at once, and
 5 or 6 cycles when the read holds the beat or the one ahead of it.
 
-All twelve runs pass on the RTL (``top-signoff-12``), and no case of this plan
-is a known miss. A case whose run fails stays in these tables with the failure
-noted beside it.
+All twelve runs of the release 1.1 bench pass on the release 1.1 RTL
+(``top-signoff-12``), and none of its cases is a known miss. A case whose run
+fails stays in these tables with the failure noted beside it.
