@@ -237,9 +237,15 @@ carry the 100 MHz tester clock.
 
 Every budget counts from the mean clock arrival at the block's registers, so
 the traversal and intersection units balance their own trees to the same
-arrival. The flat clock report of the routed design (``runs/flat_clocks.txt``,
-``top-signoff-12`` with ``slice-signoff-11``) measures, over every flop and SRAM
-clock pin of the top and of the four slices:
+arrival. The figures below are taken in sign-off's conditions: the routed
+database of ``top-signoff-13``, sign-off's extraction, one session for each
+corner, 5% OCV and the functional constraints. Those constraints drive every
+input, ``clk`` and ``s_axi_aclk`` included, from a ``BUFx4_ASAP7_75t_R``, so
+each arrival counts from the clock edge at the input of that driver.
+
+The flat clock report of the routed design (``make flat-clocks``,
+``top-signoff-13`` with ``slice-signoff-12``) measures, over every flop and
+SRAM clock pin of the top and of the four slices:
 
 ===============  ======  =============  ============  ==========  ==========
 clock            corner  earliest (ps)  latest (ps)   skew (ps)   limit
@@ -253,11 +259,32 @@ clock            corner  earliest (ps)  latest (ps)   skew (ps)   limit
 Insertion is the latest arrival. Skew compares the mean of the early and late
 arrival at each pin; on ``clk`` at SS it runs from a slice's bank read clock
 (446.2 ps) to a dispatcher register (522.3 ps). Release 1.0 read 138.1 ps
-there, over the limit. The mean arrival at the top's own registers, which the
-SDC's reference pins stand for, is written with the Liberty views
-(``top/kiamara_dmm_insertion_CORNER.txt``), each corner in a session of its
-own on sign-off's extraction, as the midpoint of the early and late arrival at
-each register, averaged. On the database of ``top-signoff-13`` the views give:
+there, over the limit.
+
+The mean arrival at the top's own registers is the insertion that the block
+presents at its clock port, and the SDC's reference pins stand for it. It is
+the midpoint of the early and late arrival at each register clock pin (15,571
+on ``clk``, 384 on ``clk_half``), averaged. Sign-off reports it for
+``top-signoff-13`` as:
+
+===============  =========  =========  =========
+clock            SS (ps)    TT (ps)    FF (ps)
+===============  =========  =========  =========
+``clk``          483.2      359.0      290.2
+``clk_half``     502.4      375.0      303.5
+===============  =========  =========  =========
+
+At SS the mean early arrival on ``clk`` is 450.4 ps and the mean late arrival
+516.1 ps. A chip tree balances to this table, counted from the input of the
+buffer that drives each clock port. A last buffer stronger than
+``BUFx4_ASAP7_75t_R`` gives a faster edge at the port and an earlier arrival.
+
+The hand-off's insertion files (``top/kiamara_dmm_insertion_CORNER.txt``) give
+smaller figures, because they come from the sessions that write the Liberty
+models. Those sessions read the functional constraints without the driving
+cell, which ``write_timing_model`` would count into every arc, while the chip's
+timer adds its own driver at the model's clock pin. Their arrivals count from
+an ideal edge at the port:
 
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
@@ -266,15 +293,15 @@ clock            SS (ps)    TT (ps)    FF (ps)
 ``clk_half``     491.8      368.5      299.0
 ===============  =========  =========  =========
 
-At SS the midpoint of 443.4 ps lies between a mean early arrival of 413.0 ps
-and a mean late arrival of 473.7 ps over the top's 15,571 register clock pins
-(a probe session on the same inputs, not part of the build). The
-routed-database ECO prints 483.4 ps for the same figure (``top-eco-11``),
-from the same helper in a session with both corners loaded and its own
-extraction. That figure steers only the ECO's choices, and the table's earlier
-edition (483.2 ps) matched it. The cause of the 40 ps between the two sessions
-has not been traced; the hand-off files carry the values above, from the
-sessions that also write the Liberty models.
+The driver is the whole difference. With only ``set_driving_cell`` taken out
+of sign-off's session at SS, the mean on ``clk`` falls from 483.2 to 443.4 ps,
+and with only that line put back into the hand-off's session it rises from
+443.4 to 483.2 ps (the run record ECO 1 timing session). At SS the driver
+takes 37.0 ps (late) into the 20.5 fF of the ``clk`` port's net, and its edge
+of 92.6 ps makes the first tree buffer 8.3 ps slower than an ideal edge does.
+``s_axi_aclk`` drives a lighter net and moves by 10.6 ps. The routed-database
+ECO reads the same constraints and prints 483.4 ps at SS (``top-eco-11``, on
+the database before its swaps).
 
 The slice's own mean insertion is 290.8 ps at SS and 178.6 ps at FF, as its
 routed views of ``slice-signoff-12`` give it, and the top balances its branch
