@@ -28,17 +28,31 @@ place_job=$!
 step model python3 model/test_model.py
 step xcheck scripts/xcheck.sh
 step xcheck_fails_on_bad_input bash -c '! scripts/xcheck.sh tests/cases/xcheck_unreset_queue.patch'
-step signoff_top_function signoff run signoff/kiamara_dmm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top
-step signoff_slice_function signoff run signoff/dmm_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_slice
+# the function checks of both levels and of the ECO's patched copy run side by side
+step eco1_sources make eco1-src
+started() {
+  local name=$1
+  shift
+  "$@" > "$log/$name.log" 2>&1 &
+  jobs_running+=("$name:$!")
+}
+jobs_running=()
+started signoff_top_function signoff run signoff/kiamara_dmm.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_top
+started signoff_slice_function signoff run signoff/dmm_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_slice
+started signoff_eco1_function signoff run signoff/kiamara_dmm_eco1.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_eco1
+jobs_running+=("slice_place:$place_job")
 
-if wait "$place_job"; then
-  echo "pass slice_place"
-  passed=$((passed + 1))
-else
-  echo "FAIL slice_place (build/ci/slice_place.log)"
-  tail -5 "$log/slice_place.log"
-  failed=$((failed + 1))
-fi
+for entry in "${jobs_running[@]}"; do
+  name=${entry%%:*}
+  if wait "${entry##*:}"; then
+    echo "pass $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (build/ci/$name.log)"
+    tail -5 "$log/$name.log"
+    failed=$((failed + 1))
+  fi
+done
 
 step slice_floorplan_targets make slice-check
 step slice_floorplan_check_fails_on_bad_input make slice-check-bad
