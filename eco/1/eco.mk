@@ -58,20 +58,30 @@ $(eval $(call stage_rule,$(ECO1_STAGES)/route,$(ECO1_ROUTE_DIGEST),$(ECO1_STAGES
   SLICE_LEF=$(SLICE_FINAL_VIEWS)/dmm_slice.lef FLOW_HOME=$(FLOW_HOME) \
   eco/1/route.sh $(ECO1_START_ODB) $(ECO1_LAYOUT)/patch.tcl $(ECO1_LAYOUT) $(ECO1_THREADS)))
 
-# Finishing as the release's: the ECO's database stands in for 5_route.odb of a flow
-# variant of its own, which reports, fills and streams it.
+# The last setup and hold misses are mended as in the release, by the release's own
+# threshold-voltage swaps (flow/kiamara_dmm/eco.tcl and eco_apply.tcl), which change
+# no wire. They run in a flow variant of the ECO's own, on its routed database.
 ECO1_RESULTS = $(TOP_WORK)/results/asap7/kiamara_dmm/eco1
-$(eval $(call stage_rule,$(ECO1_STAGES)/final,$(TOP_FINAL_DIGEST),$(ECO1_STAGES)/route.done,\
-  mkdir -p $(ECO1_RESULTS) && cp $(ECO1_LAYOUT)/6_1_fill.odb $(ECO1_RESULTS)/5_route.odb && \
+ECO1_FLOW = $(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(ECO1_THREADS),$(TOP_FLOW)) FLOW_VARIANT=eco1
+$(eval $(call stage_rule,$(ECO1_STAGES)/swap,$(TOP_ECO_DIGEST) $(ECO1_THREADS),$(ECO1_STAGES)/route.done,\
+  mkdir -p $(ECO1_RESULTS) && cp $(ECO1_LAYOUT)/6_1_fill.odb $(ECO1_RESULTS)/5_3_fillcell.odb && \
   cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc && \
+  $(ECO1_FLOW) SLICE_VIEWS=$(TOP_TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/kiamara_dmm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  $(ECO1_FLOW) SLICE_VIEWS=$(TOP_TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/kiamara_dmm/eco_apply.tcl \
+    RUN_LOG_NAME_STEM=5_4_eco_apply && \
+  cp $(ECO1_RESULTS)/5_4_eco.odb $(ECO1_RESULTS)/5_route.odb))
+
+# finishing as the release's, which reports, fills and streams the database
+$(eval $(call stage_rule,$(ECO1_STAGES)/final,$(TOP_FINAL_DIGEST),$(ECO1_STAGES)/swap.done,\
   $(TOP_FLOW_ROUTE) FLOW_VARIANT=eco1 SLICE_VIEWS=$(SLICE_FINAL_VIEWS) DMM_FINAL_LEFS=$(TOP_FINAL_LEFS) \
     do-klayout do-finish do-gds))
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-route eco1
+.PHONY: eco1-src eco1-synth eco1-patch eco1-route eco1-swap eco1
 eco1-src: $(ECO1_STAGES)/src.done
 eco1-synth: $(ECO1_STAGES)/synth.done
 eco1-patch: $(ECO1_STAGES)/patch.done
 eco1-route: $(ECO1_STAGES)/route.done
+eco1-swap: $(ECO1_STAGES)/swap.done
 eco1: $(ECO1_STAGES)/final.done
 
 # sign-off of the ECO, and the project's own checks on its database
