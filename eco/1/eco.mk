@@ -58,18 +58,20 @@ $(eval $(call stage_rule,$(ECO1_STAGES)/route,$(ECO1_ROUTE_DIGEST),$(ECO1_STAGES
   SLICE_LEF=$(SLICE_FINAL_VIEWS)/dmm_slice.lef FLOW_HOME=$(FLOW_HOME) \
   eco/1/route.sh $(ECO1_START_ODB) $(ECO1_LAYOUT)/patch.tcl $(ECO1_LAYOUT) $(ECO1_THREADS)))
 
-# The last setup and hold misses are mended as in the release, by the release's own
-# threshold-voltage swaps (flow/kiamara_dmm/eco.tcl and eco_apply.tcl), which change
-# no wire. They run in a flow variant of the ECO's own, on its routed database.
+# The setup misses on the new read paths are mended by threshold-voltage swaps along
+# them, as the release mends its own: twins share footprint and pins, so no cell
+# moves and no wire changes. The ECO's timing session, which times the database as
+# sign-off does, picks them.
 ECO1_RESULTS = $(TOP_WORK)/results/asap7/kiamara_dmm/eco1
-ECO1_FLOW = $(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(ECO1_THREADS),$(TOP_FLOW)) FLOW_VARIANT=eco1
-$(eval $(call stage_rule,$(ECO1_STAGES)/swap,$(TOP_ECO_DIGEST) $(ECO1_THREADS),$(ECO1_STAGES)/route.done,\
-  mkdir -p $(ECO1_RESULTS) && cp $(ECO1_LAYOUT)/6_1_fill.odb $(ECO1_RESULTS)/5_3_fillcell.odb && \
-  cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc && \
-  $(ECO1_FLOW) SLICE_VIEWS=$(TOP_TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/kiamara_dmm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-  $(ECO1_FLOW) SLICE_VIEWS=$(TOP_TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/kiamara_dmm/eco_apply.tcl \
-    RUN_LOG_NAME_STEM=5_4_eco_apply && \
-  cp $(ECO1_RESULTS)/5_4_eco.odb $(ECO1_RESULTS)/5_route.odb))
+ECO1_SWAP_DIGEST := $(call digest,eco/1/swap_list.py eco/1/swap.tcl eco/1/timing.tcl eco/1/timing_session.tcl eco/1/names.tcl)
+$(eval $(call stage_rule,$(ECO1_STAGES)/swap,$(ECO1_SWAP_DIGEST),$(ECO1_STAGES)/route.done,\
+  mkdir -p $(ECO1_LAYOUT)/timing $(ECO1_RESULTS) && \
+  ECO_ODB=$(ECO1_LAYOUT)/6_1_fill.odb ECO_OUT=$(ECO1_LAYOUT)/timing KIAMARA_ROOT=$(CURDIR) \
+    openroad -exit -no_init -threads 4 eco/1/timing.tcl > $(ECO1_LAYOUT)/timing/run.log 2>&1 && \
+  python3 eco/1/swap_list.py --report $(ECO1_LAYOUT)/timing/func_SS_setup.rpt --out $(ECO1_LAYOUT)/swaps.txt && \
+  ECO_SWAP_IN=$(ECO1_LAYOUT)/6_1_fill.odb ECO_SWAP_LIST=$(ECO1_LAYOUT)/swaps.txt ECO_SWAP_OUT=$(ECO1_RESULTS)/5_route.odb \
+    openroad -exit -no_init -threads 4 eco/1/swap.tcl > $(ECO1_LAYOUT)/swap.log 2>&1 && \
+  cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc))
 
 # finishing as the release's, which reports, fills and streams the database
 $(eval $(call stage_rule,$(ECO1_STAGES)/final,$(TOP_FINAL_DIGEST),$(ECO1_STAGES)/swap.done,\

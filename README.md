@@ -136,17 +136,15 @@ Known weaknesses:
   a clock gate whose test enable is held high, so shift mode is judged by
   sign-off alone; the scan inputs keep their hold checks in the functional
   mode.
-- The routed-database ECO cannot change wires: the detailed router, run again
-  over the routed top to route a few changed nets, reported up to 913,421
-  violations on wires that it kept (`top-eco-3`). A miss that a Vt swap cannot
-  mend needs the layout built again.
-- The top's mean clock arrival reads 483.4 ps at SS in the routed-database
-  ECO's session, which loads both corners on its own extraction, and 443.4 ps
-  in the hand-off's single-corner session on sign-off's extraction, from the
-  same helper (the integration notes, section Clocks). The ECO's choices on
-  port registers and clock leaves rest on the first; sign-off's port skew
-  (32.1 ps against 44.45 ps) and the flat clock report judge the result. The
-  cause of the 40 ps has not been traced.
+- The release's routed-database ECO changes no wire. Run over the whole routed
+  top, the detailed router marks thousands of released wires that ended clean
+  in the release's own routing (2,636 after the first pass in `eco1-route-1`),
+  so ECO 1 routes its changed nets with every other net held as special wiring
+  (the runs record "ECO 1: error summary and ID revision").
+- The release's Vt-swap ECO session misreads the database that ECO 1 builds
+  from DEF (its timer warns of SPEF names it can't find, and it reported
+  -32.0 ps of hold where the ECO's sign-off-matched session read +1.5 ps), so
+  ECO 1 takes its swaps from its own session, `eco/1/timing.tcl`, instead.
 - The top's hold margin is small: +1.8 ps at FF (`top-signoff-13`), against
   a flat-timing reading 0.8 ps better in shift mode and 0.3 ps better in the
   functional mode; the ECO keeps 2 ps on the paths it touches.
