@@ -90,33 +90,15 @@ reason = "no register has a writable bit above 19 (FORMAT holds 20 bits and CONT
 
 # The change is made on the released top's routed database. The gates that it
 # leaves without a load are taken out (the old cones of s_axi_rdata[0], [1] and
-# [6]), and so are the fillers under its new cells. Nothing else moves.
+# [6]). Nothing else moves.
 [frozen]
 start = "build/kiamara_dmm/results/asap7/kiamara_dmm/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "STATUS[6] and the ID revision are added to the released layout as an ECO; the except list holds the 13 gates that the change leaves dead and the 90 fillers that its 62 new cells displace (eco/1/eco.tcl and eco/1/eco_finish.tcl list them)"
+reason = "STATUS[6] and the ID revision are added to the released layout as an ECO; the except list holds the 13 gates that the change leaves dead (eco/1/eco.tcl lists them)"
 except = [
   "u_regs/_1952_", "u_regs/_1935_", "u_regs/_1840_", "u_regs/_1936_", "u_regs/_1950_",
   "u_regs/_1951_", "u_regs/_1917_", "u_regs/_1934_", "u_regs/_1823_", "u_regs/_1839_",
   "u_regs/place11508", "u_regs/_1949_", "u_regs/_1933_",
-  "FILLER_19_2342", "FILLER_52_2323", "FILLER_52_2345", "FILLER_77_2333", "FILLER_93_2288",
-  "FILLER_99_2321", "FILLER_99_2343", "FILLER_99_2349", "FILLER_103_2326", "FILLER_103_2332",
-  "FILLER_129_2295", "FILLER_129_2305", "FILLER_130_2333", "FILLER_134_2254", "FILLER_134_2325",
-  "FILLER_144_2301", "FILLER_156_2325", "FILLER_156_2331", "FILLER_156_2333", "FILLER_160_2325",
-  "FILLER_160_2347", "FILLER_163_2321", "FILLER_163_2335", "FILLER_169_2293", "FILLER_172_2330",
-  "FILLER_172_2352", "FILLER_189_2330", "FILLER_198_2324", "FILLER_230_2270", "FILLER_243_2298",
-  "FILLER_243_2308", "FILLER_243_2310", "FILLER_248_2267", "FILLER_255_2265", "FILLER_255_2279",
-  "FILLER_255_2281", "FILLER_256_2317", "FILLER_256_2323", "FILLER_256_2325", "FILLER_260_2274",
-  "FILLER_260_2296", "FILLER_260_2335", "FILLER_261_2245", "FILLER_262_2265", "FILLER_262_2287",
-  "FILLER_266_2242", "FILLER_266_2248", "FILLER_268_2285", "FILLER_268_2307", "FILLER_268_2317",
-  "FILLER_268_2319", "FILLER_268_2328", "FILLER_268_2350", "FILLER_269_2328", "FILLER_271_2260",
-  "FILLER_272_2285", "FILLER_273_2335", "FILLER_275_2252", "FILLER_276_2289", "FILLER_278_2307",
-  "FILLER_278_2329", "FILLER_278_2333", "FILLER_285_2332", "FILLER_286_2294", "FILLER_292_2251",
-  "FILLER_292_2273", "FILLER_294_2304", "FILLER_294_2318", "FILLER_296_2301", "FILLER_298_2321",
-  "FILLER_300_2232", "FILLER_300_2238", "FILLER_300_2302", "FILLER_301_2374", "FILLER_302_2181",
-  "FILLER_302_2331", "FILLER_302_2353", "FILLER_302_2357", "FILLER_303_2321", "FILLER_303_2343",
-  "FILLER_304_2258", "FILLER_305_2261", "FILLER_308_2251", "FILLER_308_2321", "FILLER_311_2251",
-  "FILLER_311_2273", "FILLER_311_2277", "FILLER_314_2229", "FILLER_314_2235", "FILLER_317_2362",
 ]
 
 [[goal]]

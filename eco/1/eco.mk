@@ -63,13 +63,16 @@ $(eval $(call stage_rule,$(ECO1_STAGES)/route,$(ECO1_ROUTE_DIGEST),$(ECO1_STAGES
 # moves and no wire changes. The ECO's timing session, which times the database as
 # sign-off does, picks them.
 ECO1_RESULTS = $(TOP_WORK)/results/asap7/kiamara_dmm/eco1
-ECO1_SWAP_DIGEST := $(call digest,eco/1/swap_list.py eco/1/swap.tcl eco/1/timing.tcl eco/1/timing_session.tcl eco/1/names.tcl)
+ECO1_SWAP_DIGEST := $(call digest,eco/1/swap_list.py eco/1/swap.tcl eco/1/core_area.tcl eco/1/timing.tcl eco/1/timing_session.tcl eco/1/names.tcl)
 $(eval $(call stage_rule,$(ECO1_STAGES)/swap,$(ECO1_SWAP_DIGEST),$(ECO1_STAGES)/route.done,\
   mkdir -p $(ECO1_LAYOUT)/timing $(ECO1_RESULTS) && \
   ECO_ODB=$(ECO1_LAYOUT)/6_1_fill.odb ECO_OUT=$(ECO1_LAYOUT)/timing KIAMARA_ROOT=$(CURDIR) \
     openroad -exit -no_init -threads 4 eco/1/timing.tcl > $(ECO1_LAYOUT)/timing/run.log 2>&1 && \
   python3 eco/1/swap_list.py --report $(ECO1_LAYOUT)/timing/func_SS_setup.rpt --out $(ECO1_LAYOUT)/swaps.txt && \
+  ECO_START=$(ECO1_START_ODB) ECO_CORE_FILE=$(ECO1_LAYOUT)/core.txt \
+    openroad -exit -no_init -threads 1 eco/1/core_area.tcl > $(ECO1_LAYOUT)/core.log 2>&1 && \
   ECO_SWAP_IN=$(ECO1_LAYOUT)/6_1_fill.odb ECO_SWAP_LIST=$(ECO1_LAYOUT)/swaps.txt ECO_SWAP_OUT=$(ECO1_RESULTS)/5_route.odb \
+    ECO_CORE_FILE=$(ECO1_LAYOUT)/core.txt \
     openroad -exit -no_init -threads 4 eco/1/swap.tcl > $(ECO1_LAYOUT)/swap.log 2>&1 && \
   cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc))
 

@@ -21,4 +21,14 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts "eco: $swaps cells swapped"
+
+# The database came back from DEF, which keeps no core box, and the core was taken
+# from the rows. The start's core box goes back.
+set channel [open $::env(ECO_CORE_FILE)]
+lassign [read $channel] x0 y0 x1 y1
+close $channel
+set core [odb::Rect]
+$core init $x0 $y0 $x1 $y1
+$block setCoreArea $core
+puts "eco: core $x0 $y0 $x1 $y1"
 write_db $::env(ECO_SWAP_OUT)
