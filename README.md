@@ -159,7 +159,7 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
+| `make ci` | the test command: model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the ECO configuration (side by side), the slice flow through placement with its floorplan checker, and `signoff run --early` at both levels |
 | `make slice-final` | the slice through synthesis, placement, clock tree, routing, the scripted ECO, fill and GDS |
 | `make slice-abstract-final` | the routed slice's LEF and Liberty views for the top, one corner per session |
 | `make top-place`, `make top-layout` | the top through detailed placement; then, stage by stage and each only when its inputs changed, its synthesis, placement, clock tree, routing, the scripted ECO (`make top-eco`), fill and GDS |
@@ -170,6 +170,9 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make ir-maps` | a map of each of the top's rails from sign-off's drop analysis |
 | `make handoff`, `make handoff-bad` | every hand-off view in `build/handoff/` from the databases that sign-off judged, each read back by the tool that integration uses (see the integration notes); the second must fail on truncated views |
 | `make top-picture` | the routed top as a 900-pixel picture |
+| `make eco1` | ECO 1 on the released top: the patched copy of the sources, its synthesis, the patch, placement and routing of the changed nets, the Vt swaps and finishing, each stage only when its inputs changed |
+| `make eco1-signoff`, `make eco1-release` | the whole `signoff run` of the ECO configuration, recorded, and its `--release` run |
+| `make eco1-checks`, `make eco1-handoff` | the project's checks on the ECO's database (flat timing, flat clocks, reset slack, SLVT share, scan shift, four-state reset check on the patched RTL), and its hand-off views in `build/handoff_eco1/` |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `python3 tb/dmm_slice_cases.py` | regenerates the cases of the slice-level bench (`tests/cases/slice_*`) |
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
@@ -187,9 +190,37 @@ in every run (`signoff run --only coverage` inside `make ci`). A later change
 to `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
+## Release 1.2 (ECO 1)
+
+Release 1.2 adds the error summary `STATUS[6]` and takes `ID` to 0x444D4D02
+(revision 0x02) by a functional ECO on the routed top of release 1.1. The
+released RTL, bench, constraints and flow files are unchanged, and
+`make signoff` still builds release 1.1. The RTL and bench changes are patches
+in `eco/1`, which `make eco1` applies to a copy in `build/eco1/src` before it
+synthesizes the patched top with the release's settings and changes the routed
+database of `top-signoff-13`. Its sign-off configuration is
+`signoff/kiamara_dmm_eco1.toml`, with the locked limits, a `[frozen]` table
+and its own goals. The runs record "ECO 1: error summary and ID revision" gives
+the causes and figures.
+
+| step | result | run |
+|---|---|---|
+| bench | the patched bench fails on the released RTL (8 of 12 runs) and passes on the patched RTL (12 of 12); coverage 100% of lines, 99.33% of branches; mutants 30 of 30, 20 of 20 in control | `signoff run --only design,bench,coverage,mutants` on the ECO configuration, commit 4159a30 |
+| changed endpoints | `s_axi_rdata[0]`, `[1]` and `[6]`; their cones hold 320 cells in the patched synthesis | `eco1-route-4` |
+| cells | 62 added (goal: at most 640), 13 dead gates taken out, 0 moved; 29 cells to a faster Vt twin | `eco1-route-4`, `eco1-swap-1` |
+| nets rerouted | 584: 228 whose pins changed and 356 released nets whose M1 or M2 wiring crossed a new cell's site (goal: at most 584) | `eco1-route-4` |
+| router | 0 violations, 1,296 s on 8 threads, every other net held as special wiring | `eco1-route-4` |
+| ECO's timing session, SS / FF | setup +8.01 ps, hold +1.50 ps (func) and +0.77 ps (shift) | `eco1-swap-1` |
+
+| figure | `top-signoff-13` | release 1.2 |
+|---|---|---|
+| setup, func, SS | +8.94 ps | +8.01 ps |
+| hold, func, FF | +2.27 ps | +1.50 ps |
+| hold, shift, FF | +1.85 ps | +0.77 ps |
+
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1` and is **signed off**. It was built from a clean
+Release 1.1 is commit 7479702 (tagged `v1.1`) and is **signed off**. It was built from a clean
 checkout with an empty `build/` by `make signoff` and `make handoff` on the
 flow files of 571d8f9 (later commits change documents, run records and the
 thread counts of the sign-off runs only), and judged by `signoff run --release`
@@ -210,7 +241,7 @@ known weaknesses listed under Status.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It was built from a clean clone with an empty
+Release 1.0 is commit c5169bc (tagged `v1.0`). It was built from a clean clone with an empty
 `build/` by `make signoff` and `make handoff` on the flow files of fb25282,
 which no later commit changes, and judged by `signoff run --release` at both
 levels on those databases (`runs/release_signoff.txt`, record "Release build"
