@@ -87,6 +87,24 @@ The views need the following care:
 * The M9 straps reach 9 nm beyond the outline at the north and south edges
   (the GDS is 257.868 um tall).
 
+Releases
+--------
+
+The ``ID`` register names the revision in its bits 7:0, so that software can
+tell the releases apart.
+
+=========  ========  ============  =====================================================
+release    commit    ``ID``        change
+=========  ========  ============  =====================================================
+1.0        c5169bc   0x444D4D01    first release
+1.1        7479702   0x444D4D01    flat clock skew closed; no register change
+1.2        --        0x444D4D02    ``STATUS[6]`` error summary, made as an ECO on 1.1
+=========  ========  ============  =====================================================
+
+Release 1.2 changes only the top's own logic, by an ECO on the routed
+database of release 1.1. No port, pin, outline, slice or timing budget
+changes, and the slice's views are those of release 1.1.
+
 Top-level pins
 --------------
 
