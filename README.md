@@ -57,7 +57,8 @@ utilization with the slices and macros).
 
 ## Status
 
-Release 1.1 is **signed off** (section Release 1.1 below). One `make signoff`
+Release 1.2 (ECO 1, section Release 1.2 below) is built but **not signed off**:
+its sign-off run fails the routing check. Release 1.1 is **signed off** (section Release 1.1 below). One `make signoff`
 from a clean checkout with an empty `build/` (flow files of 571d8f9) gave
 `SIGNOFF PASS` at both levels, `dmm_slice` in `slice-signoff-12` (28 checks)
 and `kiamara_dmm` in `top-signoff-13` (29 checks), and every project check
@@ -192,6 +193,13 @@ named in its commit message.
 
 ## Release 1.2 (ECO 1)
 
+Release 1.2 is **not signed off**. Its layout is built, and
+`eco1-signoff-1` (commit e132f51) fails one check, `routing`: 136 spacing
+violations between nets that the ECO routed and released nets that it held
+(pending row in `signoff/pending`). Every other check that has ended passes,
+among them `frozen`, `equiv`, `lvs`, `slack`, `ir`, `gatesim` and `mutants`.
+The `--release` run and `make eco1-handoff` were not run to their end.
+
 Release 1.2 adds the error summary `STATUS[6]` and takes `ID` to 0x444D4D02
 (revision 0x02) by a functional ECO on the routed top of release 1.1. The
 released RTL, bench, constraints and flow files are unchanged, and
@@ -211,12 +219,25 @@ the causes and figures.
 | nets rerouted | 584: 228 whose pins changed and 356 released nets whose M1 or M2 wiring crossed a new cell's site (goal: at most 584) | `eco1-route-4` |
 | router | 0 violations, 1,296 s on 8 threads, every other net held as special wiring | `eco1-route-4` |
 | ECO's timing session, SS / FF | setup +8.01 ps, hold +1.50 ps (func) and +0.77 ps (shift) | `eco1-swap-1` |
+| sign-off | `routing` fails (136 corner-spacing and end-of-line violations on M2 to M4, each between a routed and a held net); `frozen` (ports, pins, pin order, outline, clock tree, placement), `equiv`, `lvs`, `slack`, `ir`, `gatesim`, `mutants` and the rest that ended pass | `eco1-signoff-1` |
+| project checks | scan shift 20 of 20 chains, four-state reset check on the patched RTL, flat setup +1.35 ps at SS and hold +2.60 ps at FF, SLVT share 11.29% | `runs/eco1_scan_shift.txt`, `runs/eco1_flat_timing.txt`, `runs/eco1_slvt_share.txt` |
 
 | figure | `top-signoff-13` | release 1.2 |
 |---|---|---|
 | setup, func, SS | +8.94 ps | +8.01 ps |
 | hold, func, FF | +2.27 ps | +1.50 ps |
 | hold, shift, FF | +1.85 ps | +0.77 ps |
+| flat setup SS / hold FF | +1.3 / +2.6 ps | +1.35 / +2.60 ps |
+| cells at the top, without fill, decap and taps | 61,537 | 61,586 (62 added, 13 removed) |
+| SLVT cells at the top | 30 | 35 |
+
+The routing tries: the detailed router run over the whole routed top marks
+released wires that its own routing had left clean (2,636 after its first
+pass, 67 minutes, `eco1-route-1`), which is why `top-eco-3` reported 913,421.
+Holding every other net as special wiring routes the changed nets alone in
+minutes, but the router then does not apply corner spacing and end-of-line
+rules against the held wires, and sign-off finds 136 such violations. The next
+try holds as special wiring only the nets far from the changed nets' guides.
 
 ## Release 1.1
 
