@@ -105,6 +105,25 @@ Release 1.2 changes only the top's own logic, by an ECO on the routed
 database of release 1.1. No port, pin, outline, slice or timing budget
 changes, and the slice's views are those of release 1.1.
 
+``make eco1-handoff`` builds every view of the ECO's database into
+``build/handoff_eco1/`` from the sign-off run ``eco1-signoff-1``, and all 23
+were read back without a failure. Release 1.2 is not signed off (its routing
+and DRC checks fail, see the README's section Release 1.2), so these views are
+for evaluation. Against the views of release 1.1:
+
+==================================================  ==========================================================================
+view                                                difference from release 1.1
+==================================================  ==========================================================================
+``top/kiamara_dmm.gds``                             the ECO's cells and wires in the top's own logic
+``top/kiamara_dmm.v``, ``kiamara_dmm_assembled.v``  62 cells added and 13 removed in ``u_regs``, 22 cells on faster Vt twins
+``top/kiamara_dmm_CORNER.spef``                     the rerouted nets
+``top/kiamara_dmm_CORNER.lib``                      timing values (the files differ, not compared arc by arc)
+``top/kiamara_dmm_MODE.sdc``                        the budgets name another register nearest the mean clock arrival
+``top/kiamara_dmm_insertion_CORNER.txt``            ``clk_half`` later by 0.2 to 0.5 ps, ``clk`` by up to 0.1 ps
+``top/kiamara_dmm.lef``                             the same pins, obstructions and outline, with the supply pins listed first
+slice views                                         the same, but for the date line of each SPEF
+==================================================  ==========================================================================
+
 Top-level pins
 --------------
 

@@ -28,3 +28,18 @@ kiamara_dmm,setup_slack_ns,0.008943
 kiamara_dmm,synth_cells,47529
 kiamara_dmm,timed_endpoints,69704
 kiamara_dmm,wire_length_um,629139
+kiamara_dmm-eco1,bench_cycles,9914
+kiamara_dmm-eco1,bench_vertices_per_cycle,4
+kiamara_dmm-eco1,cell_area_um2,10195.6
+kiamara_dmm-eco1,core_area_um2,79783.9
+kiamara_dmm-eco1,die_area_um2,79783.9
+kiamara_dmm-eco1,excepted_endpoints,826
+kiamara_dmm-eco1,exceptions,11
+kiamara_dmm-eco1,hold_slack_ns,0.000774
+kiamara_dmm-eco1,max_delays_ns,16.447
+kiamara_dmm-eco1,period_ns,0.889
+kiamara_dmm-eco1,power_mw,148.341
+kiamara_dmm-eco1,setup_slack_ns,0.008014
+kiamara_dmm-eco1,synth_cells,47592
+kiamara_dmm-eco1,timed_endpoints,69704
+kiamara_dmm-eco1,wire_length_um,630521

@@ -194,11 +194,13 @@ named in its commit message.
 ## Release 1.2 (ECO 1)
 
 Release 1.2 is **not signed off**. Its layout is built, and
-`eco1-signoff-1` (commit e132f51) fails one check, `routing`: 136 spacing
-violations between nets that the ECO routed and released nets that it held
-(pending row in `signoff/pending`). Every other check that has ended passes,
-among them `frozen`, `equiv`, `lvs`, `slack`, `ir`, `gatesim` and `mutants`.
-The `--release` run and `make eco1-handoff` were not run to their end.
+`eco1-signoff-1` (commit e132f51) gives SIGNOFF FAIL with 28 checks passing and
+two failing, `routing` (136 spacing violations) and `drc` (87 corner and
+spacing errors), all between nets that the ECO routed and released nets that
+it held. Both stand in `signoff/pending` with their cause. `frozen`, `equiv`,
+`lvs`, `slack`, `ir`, `gatesim`, `mutants` and `goals` pass. The `--release`
+run was stopped once `routing` had failed. `make eco1-handoff` built all 23
+views and read each back.
 
 Release 1.2 adds the error summary `STATUS[6]` and takes `ID` to 0x444D4D02
 (revision 0x02) by a functional ECO on the routed top of release 1.1. The
@@ -219,8 +221,8 @@ the causes and figures.
 | nets rerouted | 584: 228 whose pins changed and 356 released nets whose M1 or M2 wiring crossed a new cell's site (goal: at most 584) | `eco1-route-4` |
 | router | 0 violations, 1,296 s on 8 threads, every other net held as special wiring | `eco1-route-4` |
 | ECO's timing session, SS / FF | setup +8.01 ps, hold +1.50 ps (func) and +0.77 ps (shift) | `eco1-swap-1` |
-| sign-off | `routing` fails (136 corner-spacing and end-of-line violations on M2 to M4, each between a routed and a held net); `frozen` (ports, pins, pin order, outline, clock tree, placement), `equiv`, `lvs`, `slack`, `ir`, `gatesim`, `mutants` and the rest that ended pass | `eco1-signoff-1` |
-| project checks | scan shift 20 of 20 chains, four-state reset check on the patched RTL, flat setup +1.35 ps at SS and hold +2.60 ps at FF, SLVT share 11.29% | `runs/eco1_scan_shift.txt`, `runs/eco1_flat_timing.txt`, `runs/eco1_slvt_share.txt` |
+| sign-off | SIGNOFF FAIL: `routing` (136 corner-spacing and end-of-line violations on M2 to M4) and `drc` (87) fail, each between a routed and a held net; the other 28 checks pass, `frozen` (ports, pins, pin order, outline, clock tree, placement) and `goals` (`cells_moved` 0, `cells_added` 62, `nets_rerouted` 560) among them | `eco1-signoff-1` |
+| project checks | scan shift 20 of 20 chains, four-state reset check on the patched RTL, flat setup +1.35 ps at SS and hold +2.60 ps at FF, flat clock skew 76.1 ps at SS, SLVT share 11.29% | `runs/eco1_scan_shift.txt`, `runs/eco1_flat_timing.txt`, `runs/eco1_slvt_share.txt` |
 
 | figure | `top-signoff-13` | release 1.2 |
 |---|---|---|
@@ -230,6 +232,7 @@ the causes and figures.
 | flat setup SS / hold FF | +1.3 / +2.6 ps | +1.35 / +2.60 ps |
 | cells at the top, without fill, decap and taps | 61,537 | 61,586 (62 added, 13 removed) |
 | SLVT cells at the top | 30 | 35 |
+| power, workload | 148.3 mW | 148.3 mW |
 
 The routing tries: the detailed router run over the whole routed top marks
 released wires that its own routing had left clean (2,636 after its first
