@@ -98,6 +98,14 @@ Closed:
 
 Open:
 
+- Release 1.2 (ECO 1) fails sign-off's `routing` and `drc` checks, with 136
+  and 87 spacing violations between the ECO's routed nets and the released
+  wires that its routing session held as special wiring (`eco1-signoff-1`,
+  `signoff/pending`). Three routing tries were made (the runs record "ECO 1:
+  error summary and ID revision"). The next keeps as special wiring only the
+  nets far from the changed nets. `make signoff` of release 1.1 was not run
+  again this time: its sources are those of `slice-signoff-13` and
+  `top-signoff-14`, which passed, and the lock holds them.
 - Small margins. Flat setup keeps +1.3 ps at SS (`runs/flat_timing.txt`),
   against +8.9 ps in the top's own run: the paths from the slices into
   `u_exchange` read 7.7 ps worse flat. The top's hold keeps +1.8 ps at FF
