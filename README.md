@@ -230,7 +230,7 @@ the causes and figures.
 | router | 0 violations, 1,296 s on 8 threads, every other net held as special wiring | `eco1-route-4` |
 | ECO's timing session, SS / FF | setup +8.01 ps, hold +1.50 ps (func) and +0.77 ps (shift) | `eco1-swap-1` |
 | sign-off | SIGNOFF FAIL: `routing` (136 corner-spacing and end-of-line violations on M2 to M4) and `drc` (87) fail, each between a routed and a held net; the other 28 checks pass, `frozen` (ports, pins, pin order, outline, clock tree, placement) and `goals` (`cells_moved` 0, `cells_added` 62, `nets_rerouted` 560) among them | `eco1-signoff-1` |
-| project checks | scan shift 20 of 20 chains, four-state reset check on the patched RTL, flat setup +1.35 ps at SS and hold +2.60 ps at FF, flat clock skew 76.1 ps at SS, SLVT share 11.29% | `runs/eco1_scan_shift.txt`, `runs/eco1_flat_timing.txt`, `runs/eco1_slvt_share.txt` |
+| project checks | scan shift 20 of 20 chains, four-state reset check on the patched RTL, flat setup +1.35 ps at SS and hold +2.60 ps at FF, flat clock skew 76.1 ps at SS, reset slack 60 of 60, SLVT share 11.29% | `runs/eco1_scan_shift.txt`, `runs/eco1_flat_timing.txt`, `runs/eco1_slvt_share.txt` |
 
 | figure | `top-signoff-13` | release 1.2 |
 |---|---|---|
