@@ -187,8 +187,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
 
 A run of `.ci/run` from a fresh clone with an empty HOME passed all 13 steps
-in 29.5 minutes on the shared 15 cores (commit 67110e7, 2026-12-25, with a
-flat-timing run of the ECO beside it for its first ten minutes). The function
+in 29.5 minutes on the shared 15 cores (commit c9ec8e8, 2026-12-25, with a
+reset-slack run of the ECO beside it for its first twenty minutes). The function
 checks of both levels and of the ECO configuration run side by side. The
 target is about 25 minutes, and the CI service took 33 minutes for the 11
 steps of release 1.1, so CI time is still an open point. `build/` holds every
