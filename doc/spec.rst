@@ -1082,5 +1082,7 @@ gives it: 4 cycles after the beat for a beat or orphan that leaves at once, and
 5 or 6 cycles when the read holds the beat or the one ahead of it.
 
 All twelve runs of the release 1.1 bench pass on the release 1.1 RTL
-(``top-signoff-12``), and none of its cases is a known miss. A case whose run
+(``top-signoff-12``), and none of its cases is a known miss. All twelve runs of
+the release 1.2 bench pass on the release 1.2 RTL and on its netlists
+(``eco1-signoff-1``). A case whose run
 fails stays in these tables with the failure noted beside it.
