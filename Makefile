@@ -259,4 +259,3 @@ flat-checks-bad:
 	sed -f tests/cases/slvt_rvt_to_slvt.sed $(SLVT_SLICE) > build/flat/slvt_bad_slice.v
 	! scripts/slvt_share.py --top $(SLVT_TOP) --slice build/flat/slvt_bad_slice.v > build/flat/slvt_bad.log
 	grep '^FAIL slvt/count' build/flat/slvt_bad.log
--include eco/1/eco.mk

@@ -27,9 +27,9 @@ place_job=$!
 
 step model python3 model/test_model.py
 step xcheck scripts/xcheck.sh
-step xcheck_fails_on_bad_input bash -c '! scripts/xcheck.sh tests/cases/xcheck_unreset_queue.patch'
-# the function checks of both levels and of the ECO's patched copy run side by side
-step eco1_sources make eco1-src
+# the damaged copy must simulate and fail, not stop on a patch that no longer applies
+step xcheck_fails_on_bad_input bash -c 'if scripts/xcheck.sh tests/cases/xcheck_unreset_queue.patch > build/ci/xcheck_bad.out 2>&1; then exit 1; fi; grep "^XCHECK FAIL" build/ci/xcheck_bad.out'
+# the function checks of both levels run side by side
 started() {
   local name=$1
   shift
@@ -39,7 +39,6 @@ started() {
 jobs_running=()
 started signoff_top_function signoff run signoff/kiamara_dmm.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_top
 started signoff_slice_function signoff run signoff/dmm_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_slice
-started signoff_eco1_function signoff run signoff/kiamara_dmm_eco1.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_eco1
 jobs_running+=("slice_place:$place_job")
 
 for entry in "${jobs_running[@]}"; do
