@@ -93,36 +93,17 @@ Releases
 The ``ID`` register names the revision in its bits 7:0, so that software can
 tell the releases apart.
 
-=========  ========  ============  =====================================================
+=========  ========  ============  ==========================================================================
 release    commit    ``ID``        change
-=========  ========  ============  =====================================================
+=========  ========  ============  ==========================================================================
 1.0        c5169bc   0x444D4D01    first release
 1.1        7479702   0x444D4D01    flat clock skew closed; no register change
-1.2        --        0x444D4D02    ``STATUS[6]`` error summary, made as an ECO on 1.1
-=========  ========  ============  =====================================================
+1.2        --        0x444D4D02    ``STATUS[6]`` error summary; ``req_ready`` low from edge 3 of a core reset
+=========  ========  ============  ==========================================================================
 
-Release 1.2 changes only the top's own logic, by an ECO on the routed
-database of release 1.1. No port, pin, outline, slice or timing budget
-changes, and the slice's views are those of release 1.1.
-
-``make eco1-handoff`` builds every view of the ECO's database into
-``build/handoff_eco1/`` from the sign-off run ``eco1-signoff-1``, and all 23
-were read back without a failure. Release 1.2 is not signed off (its routing
-and DRC checks fail, see the README's section Release 1.2), so these views are
-for evaluation. Against the views of release 1.1:
-
-==================================================  ==========================================================================
-view                                                difference from release 1.1
-==================================================  ==========================================================================
-``top/kiamara_dmm.gds``                             the ECO's cells and wires in the top's own logic
-``top/kiamara_dmm.v``, ``kiamara_dmm_assembled.v``  62 cells added and 13 removed in ``u_regs``, 22 cells on faster Vt twins
-``top/kiamara_dmm_CORNER.spef``                     the rerouted nets
-``top/kiamara_dmm_CORNER.lib``                      timing values (the files differ, not compared arc by arc)
-``top/kiamara_dmm_MODE.sdc``                        the budgets name another register nearest the mean clock arrival
-``top/kiamara_dmm_insertion_CORNER.txt``            ``clk_half`` later by 0.2 to 0.5 ps, ``clk`` by up to 0.1 ps
-``top/kiamara_dmm.lef``                             the same pins, obstructions and outline, with the supply pins listed first
-slice views                                         the same, but for the date line of each SPEF
-==================================================  ==========================================================================
+Release 1.2 is a new layout of the release 1.1 design with these two changes,
+both in the top's own logic. Its ports and the slice's RTL are those of release
+1.1.
 
 Top-level pins
 --------------
@@ -355,15 +336,20 @@ clock (1,779 ps on ``rst_n``, 2,668 ps on ``s_axi_aresetn``), and it has no hold
 check. With ``test_mode`` high both synchronizers are bypassed and the tester
 drives the resets directly.
 
+``rst_n`` must stay low until at least four ``clk`` edges have sampled it low.
 A core reset alone clears every request and block in flight and holds
-``req_ready``, ``mv_valid`` and ``fill_credit`` low. After ``rst_n`` rises the
-block returns its two fill credits in the fourth and fifth cycles, so the
-fabric's credit counter for this block must be reset together with the core
-domain. ``req_ready`` rises at the seventh ``clk`` edge that samples ``rst_n``
-high, and the traversal unit must hold its request until then. An AXI reset
-alone returns the AXI interface and the format table to their reset values. An
-AXI master must be reset together with ``s_axi_aresetn``, as AXI requires, since
-the slave drops a transfer in progress.
+``req_ready``, ``mv_valid`` and ``fill_credit`` low. ``req_ready`` is low after
+the third ``clk`` edge that samples ``rst_n`` low, so no request is taken at the
+fourth, where the reset clears the queue. It rises at the seventh ``clk`` edge
+that samples ``rst_n`` high, and a request held on the port through the reset
+is taken in the first cycle in which ``req_ready`` is high and decoded. The
+block returns its two fill credits in the cycles that begin at the fourth and
+fifth ``clk`` edges that sample ``rst_n`` high. The fabric holds its credit
+count for this block at zero while ``rst_n`` is low and counts ``fill_credit``
+from the release. An AXI reset alone returns the AXI interface and the format
+table to their reset values. An AXI master must be reset together with
+``s_axi_aresetn``, as AXI requires, since the slave drops a transfer in
+progress.
 
 Traversal unit
 --------------

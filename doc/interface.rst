@@ -48,9 +48,10 @@ Requests
 
 A request is transferred in a cycle in which ``req_valid`` and ``req_ready``
 are both high. ``req_data`` must be stable while ``req_valid`` is high and
-``req_ready`` low. ``req_ready`` is low during either reset and for at least
-the three cycles after the later reset ends, and it is low while the request
-queue is full.
+``req_ready`` low. ``req_ready`` is low after edge 3 of a core reset and after
+edge 4 of an AXI reset, with the edges counted as in the specification's
+Registers and resets section. It stays low for at least the three cycles after
+the later reset ends, and it is low while the request queue is full.
 
 ``req_release`` is high for one cycle for each accepted request once its block
 has been read, with the slot on ``req_release_slot``. A core reset clears
@@ -128,6 +129,11 @@ offset      name           access  reset         contents
 0x080+4k    ``ERRORS[k]``  RO      0             k = 0 to 7: [15:0] saturating count of error event k
 ==========  =============  ======  ============  ========================================
 
+``STATUS[5]`` is 1 for a read whose address is taken from edge 4 of a core
+reset to the third ``clk`` edge that samples ``rst_n`` high. ``STATUS[3:0]``
+and ``[4]`` may lag the slices and the queue by a few core cycles, and their
+exact cycle is free.
+
 An access to any other offset, and a write to a read-only register, returns
 ``SLVERR`` and has no effect. Such a read returns 0. Every other access returns
 ``OKAY``. During a core reset alone the AXI interface keeps working. The error
@@ -151,7 +157,7 @@ counter clear and event in one core cycle         the counter holds that cycle's
 ``STATUS`` read while an error is counted         ``STATUS[6]`` is taken from the counters as an ``ERRORS`` read is, so a read in the core cycle of the event that makes a counter nonzero may return either value
 clear and a ``STATUS`` or ``ERRORS`` read         a read whose address is taken at the edge that takes the ``CONTROL`` write returns the values from before the clear. One taken at a later edge sees the cleared counters, which keep the events of the clear's own core cycle, so ``STATUS[6]`` then reads 1 only if an event came in that cycle or later
 read and write of one register at one edge        the read returns the old value
-consume mark without a matching produce mark      edge decoded from the consumer's own block; mismatched-edge error counted
+valid consume mark, no matching produce mark      edge decoded from the consumer's own block; mismatched-edge error counted
 ================================================  ==========================================================
 
 Slice ports

@@ -174,7 +174,8 @@ skipped until six cycles have passed, so that its last block beat arrives
 before the first descriptor beat of its next request. A request with a valid
 produce mark also needs a free station record on its slice (see Edge
 exchange), so the round robin runs over the slices that have a credit and, for
-a producing request, a free record.
+a producing request, a free record. After a core reset the round robin starts
+at slice 0.
 
 Requests leave the queue strictly in order. A request that waits for its slot
 or for a credit holds back every later request.
@@ -396,6 +397,10 @@ the RTL's pipeline gives it without exchange stalls, is as follows:
 cycles     177  157  138  128  115  112  112  109  105
 =========  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
+The table holds when no chunk waits on the correction window. Above eight lanes
+a level whose ``LANES * w_n`` exceeds 128 bits can make chunks wait, and each
+wait adds to the latency.
+
 Edge vertices in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -424,8 +429,8 @@ is taken when all of these hold:
 ``32 - t`` when reversed and ``t`` otherwise. The vertex is written with a
 one-slot mask, and the row writes of levels up to ``m`` leave that column
 alone, so the lanes' prediction never replaces it and its correction is still
-consumed. With ``m > 0`` and a void consume mark the vertices are taken and
-dropped.
+consumed. The top never sends a descriptor with ``m > 0`` and a void consume
+mark.
 
 Before a level, only rows 0 and 1 of the level below are read while the
 sequencer may still wait, and only row 1 holds edge vertices (column 0 on edge
@@ -478,11 +483,13 @@ Edge exchange
 
 Sharing is only between consecutive requests in acceptance order. Request
 ``k`` may mark one edge as produced, and request ``k+1`` one of its own edges
-as consumed, with a flag for reversed direction. A consume mark matches when
-request ``k`` has a valid produce mark. The dispatcher then gives the consumer
-the forward level ``m = min(L_k, L_k+1)``. A consume mark without a match sets
-``m = 0`` and counts a mismatched-edge error. With ``m = 0`` nothing is
-forwarded and the consumer decodes the edge from its own block.
+as consumed, with a flag for reversed direction. A valid consume mark matches
+when request ``k`` has a valid produce mark. The dispatcher then gives the
+consumer the forward level ``m = min(L_k, L_k+1)``. A valid consume mark
+without a match sets ``m = 0`` and counts a mismatched-edge error. A consume
+mark with edge field 3 is no mark at dispatch. It never matches, gets ``m = 0``
+and counts no mismatched-edge error. With ``m = 0`` nothing is forwarded and
+the consumer decodes the edge from its own block.
 
 A producer sends each vertex of its produced edge on ``xo`` as soon as its
 value is final, levels 1 to ``L`` in order, ``2**L - 1`` vertices in all. A
@@ -612,8 +619,8 @@ pulses two cycles after the cycle in which a beat leaves the fill buffer, so
 the fabric sees a credit four cycles after it sent the beat at the earliest.
 The block counts the fabric's credits itself, so a beat sent in the cycle of a
 ``fill_credit`` pulse uses that pulse's credit. After a core reset the two
-credits are returned in the fourth and fifth cycles after ``rst_n`` is first
-sampled high.
+credits are returned in the cycles that begin at the fourth and fifth ``clk``
+edges that sample ``rst_n`` high.
 
 Beat 1 written into the macros leaves a half slot half, instead of making it
 full, when beat 0 of a later fill of the same slot is already in the fill
@@ -718,13 +725,16 @@ at the fourth core edge after the synchronized AXI reset ends.
 
 The edges of a reset are counted from the first edge that samples it low,
 which is edge 1. For the AXI reset that is an ``s_axi_aclk`` edge, and the
-``clk`` edges are counted from it. With ``test_mode`` low, a core reset takes
-effect at edge 4, which clears the error counters and after which
-``req_ready``, ``mv_valid`` and ``fill_credit`` are low. An AXI reset holds ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` low after edge 3, lowers ``req_ready`` at
-edge 4, and returns the format table, ``s_axi_bvalid`` and ``s_axi_rvalid`` to
-their reset values at edge 5. A request accepted at edge 4 or earlier
-therefore keeps the widths from before the reset.
+``clk`` edges are counted from it. With ``test_mode`` low, ``req_ready`` is low
+after edge 3 of a core reset. The core reset takes effect at edge 4, which
+clears the queue and the error counters and after which ``mv_valid`` and
+``fill_credit`` are low as well. No request is taken at edge 4 of a core reset.
+A request held on the port through the reset waits, is taken in the first
+cycle in which ``req_ready`` is high again, and is decoded. An AXI reset holds
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low after edge 3,
+lowers ``req_ready`` at edge 4, and returns the format table, ``s_axi_bvalid``
+and ``s_axi_rvalid`` to their reset values at edge 5. A request accepted at
+edge 4 or earlier therefore keeps the widths from before the reset.
 
 A core reset alone leaves the AXI slave running. A read returns the register
 as it stood at the ``s_axi_aclk`` edge that accepted its address, and holds
@@ -767,18 +777,20 @@ needed. Both trees are balanced to the same mean arrival.
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Each is
 asserted asynchronously outside and synchronized by a two-flop synchronizer in
-its own domain, then used synchronously. With ``test_mode`` high the
+its own domain, then used synchronously. ``rst_n`` must stay low until at
+least four ``clk`` edges have sampled it low. With ``test_mode`` high the
 synchronizers are bypassed and the tester drives the resets directly.
 
 A core reset alone clears every request, descriptor, block store, fill beat and
 micro-vertex in flight, empties every slot, clears the error counters, and
 holds ``req_ready``, ``mv_valid`` and ``fill_credit`` low. The format table and
 the AXI interface are untouched. When it ends, the block returns both fill
-credits, so the fabric's credit counter must be reset with the core domain.
+credits. The fabric holds its credit count at zero while ``rst_n`` is low and
+counts ``fill_credit`` from the release.
 
 An AXI reset alone returns the AXI interface and the format table to their
 reset values. Requests already accepted keep their widths. ``req_ready`` is low
-while either domain is in reset.
+during either reset, from the edge given in Registers and resets.
 
 Size
 ----
@@ -1010,20 +1022,16 @@ from ``tests/cases``, which the reference model writes
 bench checks every micro-vertex against the model, the order within each lane,
 the valid/ready rule on the east ports, the order and slots of
 ``req_release``, the fill credits and every AXI response. In every run it also
-holds the reset edges of the Registers and resets section: after edge 4 of a
-core reset ``req_ready``, ``mv_valid`` and ``fill_credit`` are low, after edge 4
-of an AXI reset ``req_ready`` is low, after edge 3 no AXI channel is ready, and
-after edge 5 no AXI response is valid. ``req_ready`` stays low for three cycles
-after the later reset ends.
+holds the reset edges of the Registers and resets section. After edge 3 of a
+core reset ``req_ready`` is low, and after edge 4 ``mv_valid`` and
+``fill_credit`` are low. After edge 4 of an AXI reset ``req_ready`` is low,
+after edge 3 no AXI channel is ready, and after edge 5 no AXI response is
+valid. ``req_ready`` stays low for three cycles after the later reset ends.
 
-Release 1.2 is tested by its own copy of the bench. The patches in ``eco/1``
-are applied to a copy of the RTL, testbench and reference model in
-``build/eco1/src``, and the patched bench reads its cases from there. The
-release 1.1 bench and its cases are unchanged. The runs below are those of the
-release 1.2 bench, which adds checks of ``STATUS[6]`` and of the ``ID``
-revision. In every run, each check of the error counters ends with a ``STATUS``
-read. Its bit 6 must agree with the counters as last read and, where the model
-knows every count, with the model.
+The bench and its cases are those of release 1.2, which adds checks of
+``STATUS[6]`` and of the ``ID`` revision. In every run, each check of the error
+counters ends with a ``STATUS`` read. Its bit 6 must agree with the counters as
+last read and, where the model knows every count, with the model.
 
 ===============  =====================================================================================================================================================================
 run              cases
@@ -1047,32 +1055,33 @@ run              cases
 
 The reset cases and the runs that make them:
 
-================================================================================  ===============================
-case                                                                              runs
-================================================================================  ===============================
-core reset alone from idle, ``req_ready`` low after edge 4                        ``cycle_exact``
-core reset in mid-traffic with the queue full                                     ``reset_core``
-core reset in mid-traffic with room, a request taken at edge 4                    ``cycle_exact``
-request in the first cycle after a core reset                                     ``reset_core``, ``cycle_exact``
-fill beats at the first credit after a core reset                                 ``cycle_exact``
-AXI read in the first cycle after a core reset                                    ``reset_core``, ``cycle_exact``
-AXI reset alone from idle, ``req_ready`` low after edge 4                         ``cycle_exact``
-AXI reset in mid-traffic with the queue full                                      ``reset_axi``, ``formats``
-AXI reset in mid-traffic, a request taken at edge 4                               ``cycle_exact``
-request and table read in the first cycle after an AXI reset                      ``reset_axi``
-request and table write in the first cycle after an AXI reset                     ``cycle_exact``
-``ERRORS`` or ``STATUS`` read with its address at edges 0 to 6 of a core reset    ``cycle_exact``
-``ERRORS`` or ``STATUS`` read held by ``s_axi_rready`` through a core reset       ``cycle_exact``
-core reset between the two beats of a fill                                        ``fill``
-``rst_n`` with the synchronizers bypassed in test mode                            ``reset_core``
-================================================================================  ===============================
+======================================================================================  ===============================
+case                                                                                    runs
+======================================================================================  ===============================
+core reset alone from idle, ``req_ready`` low after edge 3                              ``cycle_exact``
+core reset in mid-traffic with the queue full                                           ``reset_core``
+core reset with room, a request held for edge 4 or from edge 1 waits and is decoded     ``cycle_exact``
+request in the first cycle after a core reset                                           ``reset_core``, ``cycle_exact``
+fill beats at the first credit after a core reset                                       ``cycle_exact``
+AXI read in the first cycle after a core reset                                          ``reset_core``, ``cycle_exact``
+AXI reset alone from idle, ``req_ready`` low after edge 4                               ``cycle_exact``
+AXI reset in mid-traffic with the queue full                                            ``reset_axi``, ``formats``
+AXI reset in mid-traffic, a request taken at edge 4                                     ``cycle_exact``
+request and table read in the first cycle after an AXI reset                            ``reset_axi``
+request and table write in the first cycle after an AXI reset                           ``cycle_exact``
+``ERRORS`` or ``STATUS`` read with its address at edges 0 to 6 of a core reset          ``cycle_exact``
+``ERRORS`` or ``STATUS`` read held by ``s_axi_rready`` through a core reset             ``cycle_exact``
+core reset between the two beats of a fill                                              ``fill``
+``rst_n`` with the synchronizers bypassed in test mode                                  ``reset_core``
+======================================================================================  ===============================
 
-In ``cycle_exact`` the request taken at edge 4 of a core reset is cleared, and
-the one taken at edge 4 of an AXI reset is decoded with the widths from before
-the reset. The request that waits through an AXI reset meets a table write made
-in the first cycle after it, and uses the written widths. After every reset
-``req_ready`` must rise at edge 7, counted from the first edge that samples the
-reset high.
+In ``cycle_exact`` no request is taken at edge 4 of a core reset, and a request
+held on the port through the reset is taken in the first cycle in which
+``req_ready`` is high and is decoded. The one taken at edge 4 of an AXI reset
+is decoded with the widths from before the reset. The request that waits
+through an AXI reset meets a table write made in the first cycle after it, and
+uses the written widths. After every reset ``req_ready`` must rise at edge 7,
+counted from the first edge that samples the reset high.
 
 For the orphan check, ``cycle_exact`` sends beat 1 of a half slot and a copy of
 it at four offsets around a block read, and one orphan behind a beat that the
@@ -1081,8 +1090,7 @@ beat, and each credit must return exactly as the Block buffer pipeline section
 gives it: 4 cycles after the beat for a beat or orphan that leaves at once, and
 5 or 6 cycles when the read holds the beat or the one ahead of it.
 
-All twelve runs of the release 1.1 bench pass on the release 1.1 RTL
-(``top-signoff-12``), and none of its cases is a known miss. All twelve runs of
-the release 1.2 bench pass on the release 1.2 RTL and on its netlists
-(``eco1-signoff-1``). A case whose run
-fails stays in these tables with the failure noted beside it.
+All twelve runs of the release 1.2 bench pass on the release 1.2 RTL (the
+runs record, section "Release 1.2: the new layout"), and none of its cases is a
+known miss. A case whose run fails stays in these tables with the failure noted
+beside it.
