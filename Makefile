@@ -253,6 +253,9 @@ flat-checks-bad:
 	! scripts/flat_timing.sh --clocks $(FLAT_ARGS) --corners slow \
 	  --extra tests/cases/clock_slice_latency.tcl --out build/flat/bad_latency > build/flat/bad_latency.log
 	grep -E '^FAIL.(insertion|skew)/clk/slow' build/flat/bad_latency.log
+	! scripts/flat_timing.sh --clocks $(FLAT_ARGS) --corners slow \
+	  --extra tests/cases/clock_write_clock_latency.tcl --out build/flat/bad_write_clock > build/flat/bad_write_clock.log
+	grep -E '^FAIL.skew/clk/slow.*/wclk' build/flat/bad_write_clock.log
 	! scripts/flat_timing.sh --resets $(FLAT_ARGS) --corners slow \
 	  --extra tests/cases/reset_short_budget.tcl --out build/flat/bad_reset > build/flat/bad_reset.log
 	grep -E '^FAIL.buffer_reset' build/flat/bad_reset.log

@@ -36,27 +36,50 @@ foreach clock [dict keys $limits] {
     finish
   }
 }
+# the active edge of a clock pin, from its clock-to-output arc or else from the
+# setup checks that it clocks
+proc active_edge {pin} {
+  set edge ""
+  set check ""
+  set arcs [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$arcs has_next]} {
+    set arc [$arcs next]
+    set role [$arc role]
+    if {$role in {"Reg Clk to Q" "Latch En to Q"}} {
+      set edge [[lindex [$arc timing_arcs] 0] from_edge_name]
+      break
+    }
+    if {$role eq "setup" && $check eq ""} {
+      set check [[lindex [$arc timing_arcs] 0] from_edge_name]
+    }
+  }
+  $arcs finish
+  if {$edge eq ""} {
+    set edge $check
+  }
+  return $edge
+}
+
+# all_registers leaves out a clock pin without a clock-to-output arc, such as the
+# register file's wclk, so every input pin of the macros that clocks a setup check
+# is added
 set pins [all_registers -clock_pins]
+foreach pin $pins {
+  set listed([get_full_name $pin]) 1
+}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_memory] && [string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {![info exists listed([get_full_name $pin])] && [active_edge $pin] ne ""} {
+      lappend pins $pin
+    }
+  }
+}
 if {![llength $pins]} {
   item FAIL clocks/$corner "no register clock pin was found"
   finish
-}
-
-# active edge of each register cell
-proc active_edge {pin cell} {
-  if {![info exists ::edges($cell)]} {
-    set ::edges($cell) ""
-    set arcs [[lindex [$pin vertices] 0] out_edge_iterator]
-    while {[$arcs has_next]} {
-      set arc [$arcs next]
-      if {[$arc role] in {"Reg Clk to Q" "Latch En to Q"}} {
-        set ::edges($cell) [[lindex [$arc timing_arcs] 0] from_edge_name]
-        break
-      }
-    }
-    $arcs finish
-  }
-  return $::edges($cell)
 }
 
 # early and late latency (ps) of each pin's active edge, by clock and level
@@ -67,9 +90,9 @@ set latencies {}
 foreach pin $pins {
   set name [get_full_name $pin]
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  set edge [active_edge $pin $cell]
+  set edge [active_edge $pin]
   if {$edge eq ""} {
-    lappend unmeasured "$name (no clock-to-output arc)"
+    lappend unmeasured "$name (no clock-to-output arc or setup check)"
     continue
   }
   set level top
