@@ -41,7 +41,11 @@ foreach clock [dict keys $limits] {
 proc active_edge {pin} {
   set edge ""
   set check ""
-  set arcs [[lindex [$pin vertices] 0] out_edge_iterator]
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return ""
+  }
+  set arcs [$vertex out_edge_iterator]
   while {[$arcs has_next]} {
     set arc [$arcs next]
     set role [$arc role]
