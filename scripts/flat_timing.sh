@@ -30,6 +30,7 @@ modes="func shift"
 corners="slow fast"
 declare -A sdc=([func]="$root/constraints/kiamara_dmm.func.sdc" [shift]="$root/constraints/kiamara_dmm.shift.sdc")
 extra=""
+reference_sdc=""
 reports=()
 clocks=0
 resets=0
@@ -78,6 +79,7 @@ case "$from" in
     slice_netlist="${slice_netlist:-$root/build/signoff/dmm_slice/layout/final.v}"
     top_spef="${top_spef:-$root/build/signoff/kiamara_dmm/parasitics/CORNER.spef}"
     slice_spef="${slice_spef:-$root/build/signoff/dmm_slice/parasitics/CORNER.spef}"
+    reference_sdc="$root/build/signoff/kiamara_dmm/timing/MODE/CORNER/effective.sdc"
     ;;
   orfs)
     top_netlist="${top_netlist:-$root/build/kiamara_dmm/results/asap7/kiamara_dmm/base/6_final.v}"
@@ -149,12 +151,17 @@ for corner in $corners; do
   for mode in $modes; do
     name="$(basename "$script" .tcl)"
     log="$out/${name}_$mode.$corner.log"
+    mode_reference=""
+    if [ -n "$reference_sdc" ]; then
+      mode_reference="${reference_sdc//MODE/$mode}"
+      mode_reference="${mode_reference//CORNER/$tag}"
+    fi
     rm -f "$out/${name}_$mode.$corner.tsv"
     echo "$name $mode $corner: $log"
     if ! (cd "$root" && env FLAT_CORNER="$corner" FLAT_MODE="$mode" FLAT_OUT="$out" FLAT_LIBERTY="$out/liberty" \
       FLAT_TOP_NETLIST="$top_netlist" FLAT_SLICE_NETLIST="$slice_netlist" \
       FLAT_TOP_SPEF="$corner_top_spef" FLAT_SLICE_SPEF="$corner_slice_spef" \
-      FLAT_SDC="${sdc[$mode]}" FLAT_IDEAL=$ideal FLAT_EXTRA="$extra" \
+      FLAT_SDC="${sdc[$mode]}" FLAT_REFERENCE_SDC="$mode_reference" FLAT_IDEAL=$ideal FLAT_EXTRA="$extra" \
       sta -no_splash -threads $threads -exit "$script" > "$log" 2>&1); then
       status=1
     fi

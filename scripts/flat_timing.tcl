@@ -125,7 +125,61 @@ if {$ideal} {
   set ::clock_tree_built 1
 }
 set sdc [flat_input FLAT_SDC]
+
+# The port budgets count from the register nearest the mean arrival at the top's
+# own registers, the insertion that the block presents. Linked flat, at_mean_arrival
+# would take the mean over the slices' registers too, which came later than the
+# top's in the first layout of release 1.2 and moved every budget by 15.7 ps. The
+# reference pins are taken from sign-off's own run of the top in the same mode and
+# corner instead.
+set reference_map {}
+if {[info exists ::env(FLAT_REFERENCE_SDC)] && $::env(FLAT_REFERENCE_SDC) ne ""} {
+  set reference_sdc $::env(FLAT_REFERENCE_SDC)
+  if {![file exists $reference_sdc]} {
+    flat_fail "no constraints of sign-off's run at $reference_sdc"
+  }
+  set channel [open $reference_sdc]
+  set effective [read $channel]
+  close $channel
+  foreach clock {clk clk_half} {
+    set pattern [string map [list CLOCK $clock] {-clock \[get_clocks \{CLOCK\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]}]
+    set names {}
+    foreach line [split $effective \n] {
+      if {[regexp -- $pattern $line -> name]} {
+        dict set names $name 1
+      }
+    }
+    if {[dict size $names] != 1} {
+      flat_fail "sign-off's constraints in $reference_sdc name [dict size $names] reference pins for $clock"
+    }
+    set name [lindex [dict keys $names] 0]
+    lappend reference_map "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"
+    puts "NOTE port budgets on $clock from $name, as in sign-off's run"
+  }
+}
+
+# every file that the constraints source is read through the map
+set reference_hits 0
+rename ::source ::flat_source
+proc ::source {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {call reference} $::reference_map {
+    incr ::reference_hits [regexp -all -- [string map {[ \\[ ] \\]} $call] $text]
+  }
+  set outer [info script]
+  info script $file
+  set code [catch {uplevel #0 [string map $::reference_map $text]} result options]
+  info script $outer
+  return -options $options $result
+}
 source $sdc
+rename ::source {}
+rename ::flat_source ::source
+if {[llength $reference_map] && $reference_hits < [llength $reference_map] / 2} {
+  flat_fail "the constraints asked at_mean_arrival for $reference_hits of [expr {[llength $reference_map] / 2}] clocks"
+}
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
