@@ -9,9 +9,8 @@ copies of the decode slice ``dmm_slice`` and the top logic in a cross between
 them. Ports, registers and protocols are given in the Kiamara-DMM interface
 document.
 
-The views and figures below come from release 1.1, the build of ``make
-signoff`` and ``make handoff`` from a clean checkout (runs ``slice-signoff-12``
-and ``top-signoff-13``). Each figure names the run that made it, and those that
+The views and figures below come from release 1.2, built with an empty
+``build/`` and judged by runs ``slice-signoff-14`` and ``top-signoff-16``. Each figure names the run that made it, and those that
 rest on the PDK's typical-only SRAM and register-file views are marked as
 estimates.
 
@@ -24,30 +23,30 @@ integration uses: OpenROAD for LEF, ``sta`` for Liberty, netlists, SPEF and
 SDC, and KLayout for GDS. It fails when a view is missing or its read-back
 gives an error, and for Liberty, netlists, SPEF and SDC also a warning.
 ``build/handoff/readback.txt`` lists the result for each view and
-``build/handoff/SHA256SUMS`` the checksum of each file. For release 1.1 all
+``build/handoff/SHA256SUMS`` the checksum of each file. For release 1.2 all
 23 views were built and read back without a failure.
 
 ========================================  ==============================================================  ====================
 file                                      contents                                                        run
 ========================================  ==============================================================  ====================
-``top/kiamara_dmm.gds``                   the assembled layout, the slice's layout merged into the top's  ``top-signoff-13``
-``top/kiamara_dmm.lef``                   abstract with signal pins, supply pins on M9 and obstructions   ``top-signoff-13``
+``top/kiamara_dmm.gds``                   the assembled layout, the slice's layout merged into the top's  ``top-signoff-16``
+``top/kiamara_dmm.lef``                   abstract with signal pins, supply pins on M9 and obstructions   ``top-signoff-16``
                                           on M1 to M9
-``top/kiamara_dmm_CORNER.lib``            timing model at SS (0.63 V, 100 C), TT and FF                   ``top-signoff-13``
-``top/kiamara_dmm_insertion_CORNER.txt``  mean clock arrival at the top's registers at each corner (ps)   ``top-signoff-13``
-``top/kiamara_dmm.v``                     the top's netlist with its scan chains, the slices as           ``top-signoff-13``
+``top/kiamara_dmm_CORNER.lib``            timing model at SS (0.63 V, 100 C), TT and FF                   ``top-signoff-16``
+``top/kiamara_dmm_insertion_CORNER.txt``  mean clock arrival at the top's registers at each corner (ps)   ``top-signoff-16``
+``top/kiamara_dmm.v``                     the top's netlist with its scan chains, the slices as           ``top-signoff-16``
                                           ``dmm_slice`` cells
-``top/kiamara_dmm_assembled.v``           the top's netlist followed by the slice's, so that the four     ``top-signoff-13``
+``top/kiamara_dmm_assembled.v``           the top's netlist followed by the slice's, so that the four     ``top-signoff-16``
                                           copies link from their netlist
-``top/kiamara_dmm_CORNER.spef``           the top's extracted parasitics at SS, TT and FF                 ``top-signoff-13``
-``top/kiamara_dmm_MODE.sdc``              constraints of the functional (``func``) and the scan shift     ``top-signoff-13``
+``top/kiamara_dmm_CORNER.spef``           the top's extracted parasitics at SS, TT and FF                 ``top-signoff-16``
+``top/kiamara_dmm_MODE.sdc``              constraints of the functional (``func``) and the scan shift     ``top-signoff-16``
                                           (``shift``) mode
-``slice/dmm_slice.gds``                   the slice's layout                                              ``slice-signoff-12``
-``slice/dmm_slice.lef``                   abstract with pins on M4 and M5, supply pins on M6              ``slice-signoff-12``
-``slice/dmm_slice_CORNER.lib``            timing model at SS, TT and FF, the one the top was timed with   ``slice-signoff-12``
-``slice/dmm_slice.v``                     the slice's netlist with its scan chains                        ``slice-signoff-12``
-``slice/dmm_slice_CORNER.spef``           the slice's extracted parasitics at SS, TT and FF               ``slice-signoff-12``
-``slice/dmm_slice_MODE.sdc``              constraints of the ``func`` and ``shift`` modes                 ``slice-signoff-12``
+``slice/dmm_slice.gds``                   the slice's layout                                              ``slice-signoff-14``
+``slice/dmm_slice.lef``                   abstract with pins on M4 and M5, supply pins on M6              ``slice-signoff-14``
+``slice/dmm_slice_CORNER.lib``            timing model at SS, TT and FF, the one the top was timed with   ``slice-signoff-14``
+``slice/dmm_slice.v``                     the slice's netlist with its scan chains                        ``slice-signoff-14``
+``slice/dmm_slice_CORNER.spef``           the slice's extracted parasitics at SS, TT and FF               ``slice-signoff-14``
+``slice/dmm_slice_MODE.sdc``              constraints of the ``func`` and ``shift`` modes                 ``slice-signoff-14``
 ``readback.txt``                          the read-back result of each view                               ``make handoff``
 ``SHA256SUMS``                            the checksum of each file                                       ``make handoff``
 ========================================  ==============================================================  ====================
@@ -73,10 +72,11 @@ The views need the following care:
   set its path divider to ``|`` for the read. Read against the Verilog netlist,
   ``sta`` needs no setting.
 * Both levels use cells of all three threshold voltages of the kit. The top's
-  own flow places LVT and RVT cells, and its routed-database ECO moves 30
-  clock buffers to SLVT in ``top-signoff-13`` (12 leaves, one branch buffer and
-  17 delay buffers, ahead of late registers and of port registers; see the
-  specification, section Routed-database ECO), so reading the top's netlist
+  own flow places LVT and RVT cells, and its routed-database ECO moves 11
+  clock buffers to SLVT in ``top-signoff-16`` (four leaves, two branch buffers
+  and five of the delay buffers at ``s_axi_aclk``, ahead of late registers and
+  of a port's capturing register; see the specification, section
+  Routed-database ECO), so reading the top's netlist
   needs the kit's SLVT Liberty and LEF as well as the slice's.
 * The kit has no layout for the block-buffer macros (``fakeram7_256x256``) or
   the slice's banks (``fakeregfile_64x64``), so these cells are empty in both
@@ -210,8 +210,8 @@ The minimum of 0 ps on an input counts as if the top's launch register were
 clocked at the mean arrival and its data reached the pin at once, and the
 minimum of 0 ps on an output as if the top's capture register were clocked at
 the mean arrival and needed no hold time. Flat timing of the routed design
-(``runs/flat_timing.txt``, ``top-signoff-13`` with ``slice-signoff-12``) holds at
-every slice input: the worst hold inside a slice copy is +4.4 ps at FF, 6.2 ps
+(``runs/flat_timing.txt``, ``top-signoff-16`` with ``slice-signoff-14``) holds at
+every slice input: the worst hold inside a slice copy is +4.8 ps at FF, 5.8 ps
 less than the slice's own run (+10.6 ps). On the earlier fourth layout (``top-signoff-2``)
 it read -6.3 ps at FF on five input registers of ``u_slice1`` fed by
 ``blk_data``, which reached the pin 33.9 ps ahead of the mean arrival. The
@@ -256,44 +256,45 @@ carry the 100 MHz tester clock.
 Every budget counts from the mean clock arrival at the block's registers, so
 the traversal and intersection units balance their own trees to the same
 arrival. The figures below are taken in sign-off's conditions: the routed
-database of ``top-signoff-13``, sign-off's extraction, one session for each
+database of ``top-signoff-16`` (release 1.2), sign-off's extraction, one session for each
 corner, 5% OCV and the functional constraints. Those constraints drive every
 input, ``clk`` and ``s_axi_aclk`` included, from a ``BUFx4_ASAP7_75t_R``, so
 each arrival counts from the clock edge at the input of that driver.
 
 The flat clock report of the routed design (``make flat-clocks``,
-``top-signoff-13`` with ``slice-signoff-12``) measures, over every flop and
-SRAM clock pin of the top and of the four slices:
+``top-signoff-16`` with ``slice-signoff-14``) measures, over every flop and
+SRAM clock pin of the top and of the four slices (39,405 pins, 66 of them on
+SRAMs: ``rclk`` and ``wclk`` of the 32 banks and ``clk`` of the two
+block-buffer macros):
 
 ===============  ======  =============  ============  ==========  ==========
 clock            corner  earliest (ps)  latest (ps)   skew (ps)   limit
 ===============  ======  =============  ============  ==========  ==========
-``clk``          SS      418.7          556.9         76.1        600, 100
-``clk``          FF      253.2          349.8         57.4        600, 100
-``clk_half``     SS      469.4          536.8         5.2         700, 100
-``clk_half``     FF      283.2          324.8         5.4         700, 100
+``clk``          SS      384.2          540.6         94.0        600, 100
+``clk``          FF      240.3          340.3         62.1        600, 100
+``clk_half``     SS      423.5          496.3         16.3        700, 100
+``clk_half``     FF      265.4          308.3         8.8         700, 100
 ===============  ======  =============  ============  ==========  ==========
 
 Insertion is the latest arrival. Skew compares the mean of the early and late
-arrival at each pin; on ``clk`` at SS it runs from a slice's bank read clock
-(446.2 ps) to a dispatcher register (522.3 ps). Release 1.0 read 138.1 ps
-there, over the limit.
+arrival at each pin; on ``clk`` at SS it runs from the clock pin of a
+block-buffer macro (410.9 ps) to a slice register (504.9 ps). Release 1.0
+read 138.1 ps there, over the limit.
 
 The mean arrival at the top's own registers is the insertion that the block
 presents at its clock port, and the SDC's reference pins stand for it. It is
 the midpoint of the early and late arrival at each register clock pin (15,571
 on ``clk``, 384 on ``clk_half``), averaged. Sign-off reports it for
-``top-signoff-13`` as:
+``top-signoff-16`` as:
 
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
 ===============  =========  =========  =========
-``clk``          483.2      359.0      290.2
-``clk_half``     502.4      375.0      303.5
+``clk``          452.5      336.7      272.7
+``clk_half``     461.2      349.5      287.1
 ===============  =========  =========  =========
 
-At SS the mean early arrival on ``clk`` is 450.4 ps and the mean late arrival
-516.1 ps. A chip tree balances to this table, counted from the input of the
+A chip tree balances to this table, counted from the input of the
 buffer that drives each clock port. A last buffer stronger than
 ``BUFx4_ASAP7_75t_R`` gives a faster edge at the port and an earlier arrival.
 
@@ -307,22 +308,22 @@ an ideal edge at the port:
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
 ===============  =========  =========  =========
-``clk``          443.4      337.2      276.4
-``clk_half``     491.8      368.5      299.0
+``clk``          412.2      315.0      259.1
+``clk_half``     450.5      342.8      282.6
 ===============  =========  =========  =========
 
-The driver is the whole difference. With only ``set_driving_cell`` taken out
-of sign-off's session at SS, the mean on ``clk`` falls from 483.2 to 443.4 ps,
-and with only that line put back into the hand-off's session it rises from
-443.4 to 483.2 ps (the run record ECO 1 timing session). At SS the driver
-takes 37.0 ps (late) into the 20.5 fF of the ``clk`` port's net, and its edge
-of 92.6 ps makes the first tree buffer 8.3 ps slower than an ideal edge does.
-``s_axi_aclk`` drives a lighter net and moves by 10.6 ps. The routed-database
-ECO reads the same constraints and prints 483.4 ps at SS (``top-eco-11``, on
-the database before its swaps).
+The driver is the whole difference. On the database of release 1.1, with only
+``set_driving_cell`` taken out of sign-off's session at SS, the mean on
+``clk`` fell from 483.2 to 443.4 ps, and with only that line put back into the
+hand-off's session it rose from 443.4 to 483.2 ps (the run record ECO 1 timing
+session). There the driver took 37.0 ps (late) into the 20.5 fF of the ``clk``
+port's net, and its edge of 92.6 ps made the first tree buffer 8.3 ps slower
+than an ideal edge does, while ``s_axi_aclk`` drives a lighter net and moved
+by 10.6 ps. The routed-database ECO reads the same constraints and prints
+452.5 ps at SS (``top-eco-13``).
 
 The slice's own mean insertion is 290.8 ps at SS and 178.6 ps at FF, as its
-routed views of ``slice-signoff-12`` give it, and the top balances its branch
+routed views of ``slice-signoff-14`` give it, and the top balances its branch
 to the four slice clock pins to it.
 
 Resets
@@ -369,8 +370,8 @@ the tester clock at 100 MHz, and the ports have 2,000 ps in and out. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has 5,191
 flops, so one load takes 5,191 shift cycles (51.9 us). The lengths and
 polarities below were traced from the routed netlists and shifted in
-simulation (``runs/scan_shift_top.txt``, ``top-signoff-13`` with
-``slice-signoff-12``). An inverted chain delivers the complement of the bit it
+simulation (``runs/scan_shift_top.txt``, ``top-signoff-16`` with
+``slice-signoff-14``). An inverted chain delivers the complement of the bit it
 was given.
 
 =============  ====================  ========  ==============  ==========
@@ -410,16 +411,15 @@ the specification's 4 mW for each block-buffer macro and 1.2 mW for each bank
 =========  ===================  ==================  =================  ==================
 rail       top (limit 1.5%)     slice (limit 1.0%)  sum                run
 =========  ===================  ==================  =================  ==================
-``VDD``    0.97% (6.79 mV)      0.35% (2.42 mV)     1.32%              ``top-signoff-13``,
-                                                                       ``slice-signoff-12``
-``VSS``    1.11% (7.78 mV)      0.43% (3.04 mV)     1.54%              as above
+``VDD``    0.94% (6.59 mV)      0.35% (2.42 mV)     1.29%              ``top-signoff-16``,
+                                                                       ``slice-signoff-14``
+``VSS``    1.36% (9.49 mV)      0.43% (3.04 mV)     1.79%              as above
 =========  ===================  ==================  =================  ==================
 
-In ``top-signoff-13`` the worst point of ``VSS`` at the top is the supply
-terminal of ``u_slice2`` (7.78 mV); the top's own cells read at most 6.42 mV
-on ``VSS`` and 0.72 mV on average. The worst point of ``VDD`` is a hold buffer
-of the top at (180.4, 230.9) um, beside the north block-buffer macro, at
-6.79 mV, with the slices' terminals at 6.6 mV at most. ``make
+In ``top-signoff-16`` the worst point of ``VSS`` at the top is the clock leaf
+buffer ``clkbuf_leaf_124_clk_regs`` at (162.8, 172.8) um, in the cross, at
+9.49 mV, and the worst point of ``VDD`` is the supply terminal of ``u_slice0``
+at 6.59 mV. ``make
 ir-maps`` draws each rail from sign-off's solver output, and the map of ``VSS``
 is in the Kiamara-DMM runs, section Static drop map of the top.
 
@@ -430,10 +430,10 @@ typical-only views:
 ========================================  ============  ===================
 part                                      power (mW)    run
 ========================================  ============  ===================
-whole block                               148.3         ``top-signoff-13``
-four slices and two block-buffer macros   127.5         ``top-signoff-13``
-one slice                                 28.3          ``slice-signoff-12``
-eight banks of one slice                  15.3          ``slice-signoff-12``
+whole block                               147.5         ``top-signoff-16``
+four slices and two block-buffer macros   127.4         ``top-signoff-16``
+one slice                                 28.3          ``slice-signoff-14``
+eight banks of one slice                  15.3          ``slice-signoff-14``
 ========================================  ============  ===================
 
 Estimates
