@@ -59,12 +59,14 @@ utilization with the slices and macros).
 
 Release 1.2 (section Release 1.2 below) is **signed off**. Its layout was built
 with an empty `build/`, and the sign-off runs `slice-signoff-14` (28 checks)
-and `kiamara_dmm`'s `top-signoff-16` (29 checks) give `SIGNOFF PASS`. Every
+and `top-signoff-16` (29 checks) give `SIGNOFF PASS` at both levels. Every
 project check passed on the same databases: the scan shift through the
 slice's 4 chains and all 20 of the top, the four-state reset check, flat
 timing in both modes at SS and FF, the flat clock report (now with the banks'
 write clocks), the worst slack from every reset register, and the SLVT share.
-`signoff run --release` passed at both levels (`slice-release-3`, 29 checks, and `top-release-3`, 30 checks). `make handoff` built all 23 views and read each back.
+`signoff run --release` passed at both levels (`slice-release-3`, 29 checks,
+and `top-release-3`, 30 checks), and `make handoff` built all 23 views and
+read each back.
 `signoff/pending` is empty.
 
 The build was not one uninterrupted `make signoff`. The slice's stages ran
@@ -72,8 +74,8 @@ first, then `make signoff` built the top and ran `top-signoff-15`, which
 failed one hold item in shift mode. The make was stopped there, the ECO stage
 was mended (3d2c778), `make top-layout` reran the ECO and finishing, and
 `make top-signoff` and the project's checks were run by hand on the result.
-Release 1.1 (section Release 1.1 below) was signed off by one such make, and
-its sources are those of commit 7479702.
+Release 1.1 (section Release 1.1 below) was signed off by one uninterrupted
+`make signoff`, and its sources are those of commit 7479702.
 
 Closed:
 
@@ -236,7 +238,7 @@ Release 1.2 is **signed off** (section Status for how it was built).
 |---|---|---|
 | `dmm_slice` | `slice-signoff-14`, `slice-release-3` (`--release`) | SIGNOFF PASS, 28 and 29 checks |
 | `kiamara_dmm` | `top-signoff-15` | SIGNOFF FAIL: hold in shift mode at FF, -4.7 ps on `scan_in[19]`, mended by the ECO stage |
-| `kiamara_dmm` | `top-signoff-16`, `top-release-3` (`--release`) | SIGNOFF PASS, 29 and 30 checks |
+| `kiamara_dmm` | `top-signoff-16`, `top-release-3` (`--release`, `runs/release12_signoff.txt`) | SIGNOFF PASS, 29 and 30 checks |
 | project checks | scan shift (4 and 20 chains), four-state reset check, flat timing, flat clock report with the write clocks, reset slack, SLVT share | pass |
 | hand-off | `make handoff` | 23 of 23 views built and read back |
 
