@@ -98,7 +98,7 @@ release    commit    ``ID``        change
 =========  ========  ============  ==========================================================================
 1.0        c5169bc   0x444D4D01    first release
 1.1        7479702   0x444D4D01    flat clock skew closed; no register change
-1.2        --        0x444D4D02    ``STATUS[6]`` error summary; ``req_ready`` low from edge 3 of a core reset
+1.2        f31dbf4   0x444D4D02    ``STATUS[6]`` error summary; ``req_ready`` low from edge 3 of a core reset
 =========  ========  ============  ==========================================================================
 
 Release 1.2 is a new layout of the release 1.1 design with these two changes,
