@@ -246,9 +246,9 @@ The slice's RTL, constraints and flow files are those of release 1.1, and its
 layout repeated release 1.1's exactly (`slice-signoff-14`: the same recorded
 layout figures as `slice-signoff-12`). The top was built again from synthesis
 with release 1.1's flow files and the ECO stage's shift budget (3d2c778).
-Release 1.2's sources and flow files are those of commit c1d9851, and its
-checks those of f31dbf4, which takes the flat timing's port budgets from
-sign-off's reference registers; the commits after it change documents and run
+Release 1.2 is commit f31dbf4 (tagged `v1.2`). Its sources and flow files are
+those of c1d9851, and f31dbf4 takes the flat timing's port budgets from
+sign-off's reference registers. The commits after it change documents and run
 records only.
 
 | figure | release 1.1 (`top-signoff-13`) | release 1.2 (`top-signoff-16`) |
