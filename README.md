@@ -203,7 +203,9 @@ The CI service took 1,603 s (26.7 minutes) for the 13 steps of commit
 30c33e8, whose function checks of both levels and of the ECO configuration ran
 side by side. The ECO configuration's check has since left CI with the ECO
 (section Release 1.2), which takes one of the three function checks off the
-shared cores. The target is about 25 minutes. `build/` holds every
+shared cores. `make ci` at dd24e94 passed its 11 steps in 9 minutes on this
+machine, with the slice's placement and the top's synthesis already built, so
+that figure is not a clean run's. The target is about 25 minutes. `build/` holds every
 result. It is not committed, and a stage reruns when the content of its inputs
 changes.
 
