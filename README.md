@@ -57,22 +57,23 @@ utilization with the slices and macros).
 
 ## Status
 
-Release 1.2 (section Release 1.2 below) is **signed off**. Its layout was built
-with an empty `build/`, and the sign-off runs `slice-signoff-14` (28 checks)
-and `top-signoff-16` (29 checks) give `SIGNOFF PASS` at both levels. Every
-project check passed on the same databases: the scan shift through the
-slice's 4 chains and all 20 of the top, the four-state reset check, flat
-timing in both modes at SS and FF, the flat clock report (now with the banks'
-write clocks), the worst slack from every reset register, and the SLVT share.
-`signoff run --release` passed at both levels (`slice-release-3`, 29 checks,
-and `top-release-3`, 30 checks), and `make handoff` built all 23 views and
-read each back.
+Release 1.2 (section Release 1.2 below) is **not signed off** until one whole
+`make signoff` on its sources gives `SIGNOFF PASS` at both levels and every
+project check passes. Its layout was built with an empty `build/`, and the
+sign-off runs `slice-signoff-14` (28 checks) and `top-signoff-16` (29 checks)
+each give `SIGNOFF PASS`. Every project check passed on the same databases:
+the scan shift through the slice's 4 chains and all 20 of the top, the
+four-state reset check, flat timing in both modes at SS and FF, the flat
+clock report (now with the banks' write clocks), the worst slack from every
+reset register, and the SLVT share. `signoff run --release` passed at both
+levels (`slice-release-3`, 29 checks, and `top-release-3`, 30 checks), and
+`make handoff` built all 23 views and read each back.
 `signoff/pending` is empty.
 
-The build was not one uninterrupted `make signoff`. The slice's stages ran
-first, then `make signoff` built the top and ran `top-signoff-15`, which
-failed one hold item in shift mode. The make was stopped there, the ECO stage
-was mended (3d2c778), `make top-layout` reran the ECO and finishing, and
+Those runs did not come from one uninterrupted `make signoff`. The slice's
+stages ran first, then `make signoff` built the top and ran `top-signoff-15`,
+which failed one hold item in shift mode. The make was stopped there, the ECO
+stage was mended (3d2c778), `make top-layout` reran the ECO and finishing, and
 `make top-signoff` and the project's checks were run by hand on the result.
 Release 1.1 (section Release 1.1 below) was signed off by one uninterrupted
 `make signoff`, and its sources are those of commit 7479702.
@@ -234,7 +235,7 @@ The flat clock report now also measures the 32 register-file write clock pins
 (`wclk`), which it had left out because they have no clock-to-output arc; it
 counts 66 SRAM clock pins.
 
-Release 1.2 is **signed off** (section Status for how it was built).
+Release 1.2 is **not signed off** until one whole `make signoff` passes (section Status).
 
 | level | run | verdict |
 |---|---|---|
