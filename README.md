@@ -122,7 +122,6 @@ Open:
   1 h 40 min at 14 threads, `top-route-9`).
 - `make signoff` has not run whole and without a stop on release 1.2's
   sources (see above).
-- CI time (section Building and testing).
 - The comment on the slice's floorplan in its flow configuration still gives
   the synthesis area of an earlier slice (5,010 um2 of cells, 1,835 um2 of
   banks); the specification's Floorplan section has the current figures.
@@ -200,13 +199,9 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `python3 tb/dmm_slice_cases.py` | regenerates the cases of the slice-level bench (`tests/cases/slice_*`) |
 | `scripts/xcheck.sh` | short Icarus run of the assembled RTL; fails if a control output is unknown after reset |
 
-The CI service took 1,603 s (26.7 minutes) for the 13 steps of commit
-30c33e8, whose function checks of both levels and of the ECO configuration ran
-side by side. The ECO configuration's check has since left CI with the ECO
-(section Release 1.2), which takes one of the three function checks off the
-shared cores. `make ci` at dd24e94 passed its 11 steps in 9 minutes on this
-machine, with the slice's placement and the top's synthesis already built, so
-that figure is not a clean run's. The target is about 25 minutes. `build/` holds every
+The CI service took 710 s (11.8 minutes) for commit 0af3b0a, against a target
+of about 25 minutes; commit 30c33e8, which also checked the function of the
+ECO configuration, had taken 1,603 s. `build/` holds every
 result. It is not committed, and a stage reruns when the content of its inputs
 changes.
 
