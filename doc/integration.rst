@@ -10,7 +10,8 @@ them. Ports, registers and protocols are given in the Kiamara-DMM interface
 document.
 
 The views and figures below come from release 1.2, built with an empty
-``build/`` and judged by runs ``slice-signoff-14`` and ``top-signoff-16``. Each figure names the run that made it, and those that
+``build/`` by one whole ``make signoff``, whose sign-off runs
+``slice-signoff-15`` and ``top-signoff-17`` pass. Each figure names the run that made it, and those that
 rest on the PDK's typical-only SRAM and register-file views are marked as
 estimates.
 
@@ -29,24 +30,24 @@ gives an error, and for Liberty, netlists, SPEF and SDC also a warning.
 ========================================  ==============================================================  ====================
 file                                      contents                                                        run
 ========================================  ==============================================================  ====================
-``top/kiamara_dmm.gds``                   the assembled layout, the slice's layout merged into the top's  ``top-signoff-16``
-``top/kiamara_dmm.lef``                   abstract with signal pins, supply pins on M9 and obstructions   ``top-signoff-16``
+``top/kiamara_dmm.gds``                   the assembled layout, the slice's layout merged into the top's  ``top-signoff-17``
+``top/kiamara_dmm.lef``                   abstract with signal pins, supply pins on M9 and obstructions   ``top-signoff-17``
                                           on M1 to M9
-``top/kiamara_dmm_CORNER.lib``            timing model at SS (0.63 V, 100 C), TT and FF                   ``top-signoff-16``
-``top/kiamara_dmm_insertion_CORNER.txt``  mean clock arrival at the top's registers at each corner (ps)   ``top-signoff-16``
-``top/kiamara_dmm.v``                     the top's netlist with its scan chains, the slices as           ``top-signoff-16``
+``top/kiamara_dmm_CORNER.lib``            timing model at SS (0.63 V, 100 C), TT and FF                   ``top-signoff-17``
+``top/kiamara_dmm_insertion_CORNER.txt``  mean clock arrival at the top's registers at each corner (ps)   ``top-signoff-17``
+``top/kiamara_dmm.v``                     the top's netlist with its scan chains, the slices as           ``top-signoff-17``
                                           ``dmm_slice`` cells
-``top/kiamara_dmm_assembled.v``           the top's netlist followed by the slice's, so that the four     ``top-signoff-16``
+``top/kiamara_dmm_assembled.v``           the top's netlist followed by the slice's, so that the four     ``top-signoff-17``
                                           copies link from their netlist
-``top/kiamara_dmm_CORNER.spef``           the top's extracted parasitics at SS, TT and FF                 ``top-signoff-16``
-``top/kiamara_dmm_MODE.sdc``              constraints of the functional (``func``) and the scan shift     ``top-signoff-16``
+``top/kiamara_dmm_CORNER.spef``           the top's extracted parasitics at SS, TT and FF                 ``top-signoff-17``
+``top/kiamara_dmm_MODE.sdc``              constraints of the functional (``func``) and the scan shift     ``top-signoff-17``
                                           (``shift``) mode
-``slice/dmm_slice.gds``                   the slice's layout                                              ``slice-signoff-14``
-``slice/dmm_slice.lef``                   abstract with pins on M4 and M5, supply pins on M6              ``slice-signoff-14``
-``slice/dmm_slice_CORNER.lib``            timing model at SS, TT and FF, the one the top was timed with   ``slice-signoff-14``
-``slice/dmm_slice.v``                     the slice's netlist with its scan chains                        ``slice-signoff-14``
-``slice/dmm_slice_CORNER.spef``           the slice's extracted parasitics at SS, TT and FF               ``slice-signoff-14``
-``slice/dmm_slice_MODE.sdc``              constraints of the ``func`` and ``shift`` modes                 ``slice-signoff-14``
+``slice/dmm_slice.gds``                   the slice's layout                                              ``slice-signoff-15``
+``slice/dmm_slice.lef``                   abstract with pins on M4 and M5, supply pins on M6              ``slice-signoff-15``
+``slice/dmm_slice_CORNER.lib``            timing model at SS, TT and FF, the one the top was timed with   ``slice-signoff-15``
+``slice/dmm_slice.v``                     the slice's netlist with its scan chains                        ``slice-signoff-15``
+``slice/dmm_slice_CORNER.spef``           the slice's extracted parasitics at SS, TT and FF               ``slice-signoff-15``
+``slice/dmm_slice_MODE.sdc``              constraints of the ``func`` and ``shift`` modes                 ``slice-signoff-15``
 ``readback.txt``                          the read-back result of each view                               ``make handoff``
 ``SHA256SUMS``                            the checksum of each file                                       ``make handoff``
 ========================================  ==============================================================  ====================
@@ -73,7 +74,7 @@ The views need the following care:
   ``sta`` needs no setting.
 * Both levels use cells of all three threshold voltages of the kit. The top's
   own flow places LVT and RVT cells, and its routed-database ECO moves 11
-  clock buffers to SLVT in ``top-signoff-16`` (four leaves, two branch buffers
+  clock buffers to SLVT in ``top-signoff-17`` (four leaves, two branch buffers
   and five of the delay buffers at ``s_axi_aclk``, ahead of late registers and
   of a port's capturing register; see the specification, section
   Routed-database ECO), so reading the top's netlist
@@ -210,7 +211,7 @@ The minimum of 0 ps on an input counts as if the top's launch register were
 clocked at the mean arrival and its data reached the pin at once, and the
 minimum of 0 ps on an output as if the top's capture register were clocked at
 the mean arrival and needed no hold time. Flat timing of the routed design
-(``runs/flat_timing.txt``, ``top-signoff-16`` with ``slice-signoff-14``) holds at
+(``runs/flat_timing.txt``, ``top-signoff-17`` with ``slice-signoff-15``) holds at
 every slice input: the worst hold inside a slice copy is +4.8 ps at FF, 5.8 ps
 less than the slice's own run (+10.6 ps). On the earlier fourth layout (``top-signoff-2``)
 it read -6.3 ps at FF on five input registers of ``u_slice1`` fed by
@@ -256,13 +257,13 @@ carry the 100 MHz tester clock.
 Every budget counts from the mean clock arrival at the block's registers, so
 the traversal and intersection units balance their own trees to the same
 arrival. The figures below are taken in sign-off's conditions: the routed
-database of ``top-signoff-16`` (release 1.2), sign-off's extraction, one session for each
+database of ``top-signoff-17`` (release 1.2), sign-off's extraction, one session for each
 corner, 5% OCV and the functional constraints. Those constraints drive every
 input, ``clk`` and ``s_axi_aclk`` included, from a ``BUFx4_ASAP7_75t_R``, so
 each arrival counts from the clock edge at the input of that driver.
 
 The flat clock report of the routed design (``make flat-clocks``,
-``top-signoff-16`` with ``slice-signoff-14``) measures, over every flop and
+``top-signoff-17`` with ``slice-signoff-15``) measures, over every flop and
 SRAM clock pin of the top and of the four slices (39,405 pins, 66 of them on
 SRAMs: ``rclk`` and ``wclk`` of the 32 banks and ``clk`` of the two
 block-buffer macros):
@@ -285,7 +286,7 @@ The mean arrival at the top's own registers is the insertion that the block
 presents at its clock port, and the SDC's reference pins stand for it. It is
 the midpoint of the early and late arrival at each register clock pin (15,571
 on ``clk``, 384 on ``clk_half``), averaged. Sign-off reports it for
-``top-signoff-16`` as:
+``top-signoff-17`` as:
 
 ===============  =========  =========  =========
 clock            SS (ps)    TT (ps)    FF (ps)
@@ -320,10 +321,10 @@ session). There the driver took 37.0 ps (late) into the 20.5 fF of the ``clk``
 port's net, and its edge of 92.6 ps made the first tree buffer 8.3 ps slower
 than an ideal edge does, while ``s_axi_aclk`` drives a lighter net and moved
 by 10.6 ps. The routed-database ECO reads the same constraints and prints
-452.5 ps at SS (``top-eco-13``).
+452.5 ps at SS (``top-eco-14``).
 
 The slice's own mean insertion is 290.8 ps at SS and 178.6 ps at FF, as its
-routed views of ``slice-signoff-14`` give it, and the top balances its branch
+routed views of ``slice-signoff-15`` give it, and the top balances its branch
 to the four slice clock pins to it.
 
 Resets
@@ -370,8 +371,8 @@ the tester clock at 100 MHz, and the ports have 2,000 ps in and out. Chain
 ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain has 5,191
 flops, so one load takes 5,191 shift cycles (51.9 us). The lengths and
 polarities below were traced from the routed netlists and shifted in
-simulation (``runs/scan_shift_top.txt``, ``top-signoff-16`` with
-``slice-signoff-14``). An inverted chain delivers the complement of the bit it
+simulation (``runs/scan_shift_top.txt``, ``top-signoff-17`` with
+``slice-signoff-15``). An inverted chain delivers the complement of the bit it
 was given.
 
 =============  ====================  ========  ==============  ==========
@@ -411,12 +412,12 @@ the specification's 4 mW for each block-buffer macro and 1.2 mW for each bank
 =========  ===================  ==================  =================  ==================
 rail       top (limit 1.5%)     slice (limit 1.0%)  sum                run
 =========  ===================  ==================  =================  ==================
-``VDD``    0.94% (6.59 mV)      0.35% (2.42 mV)     1.29%              ``top-signoff-16``,
-                                                                       ``slice-signoff-14``
+``VDD``    0.94% (6.59 mV)      0.35% (2.42 mV)     1.29%              ``top-signoff-17``,
+                                                                       ``slice-signoff-15``
 ``VSS``    1.36% (9.49 mV)      0.43% (3.04 mV)     1.79%              as above
 =========  ===================  ==================  =================  ==================
 
-In ``top-signoff-16`` the worst point of ``VSS`` at the top is the clock leaf
+In ``top-signoff-17`` the worst point of ``VSS`` at the top is the clock leaf
 buffer ``clkbuf_leaf_124_clk_regs`` at (162.8, 172.8) um, in the cross, at
 9.49 mV, and the worst point of ``VDD`` is the supply terminal of ``u_slice0``
 at 6.59 mV. ``make
@@ -430,10 +431,10 @@ typical-only views:
 ========================================  ============  ===================
 part                                      power (mW)    run
 ========================================  ============  ===================
-whole block                               147.5         ``top-signoff-16``
-four slices and two block-buffer macros   127.4         ``top-signoff-16``
-one slice                                 28.3          ``slice-signoff-14``
-eight banks of one slice                  15.3          ``slice-signoff-14``
+whole block                               147.5         ``top-signoff-17``
+four slices and two block-buffer macros   127.4         ``top-signoff-17``
+one slice                                 28.3          ``slice-signoff-15``
+eight banks of one slice                  15.3          ``slice-signoff-15``
 ========================================  ============  ===================
 
 Estimates

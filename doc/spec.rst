@@ -799,7 +799,7 @@ Sizes are given in sign-off's count of logic cells. The first estimates were
 24,000 cells for a slice and 15,000 for the top. No function was cut and
 nothing was added to bring the design to either figure.
 
-A slice holds about 37,000 logic cells (36,733 in ``slice-signoff-14``). Its
+A slice holds about 37,000 logic cells (36,733 in ``slice-signoff-15``). Its
 size comes from what it must hold and compute. It has 5,846 scan flops in the
 same run, 3,072 of them in the two descriptor stores and two block stores that
 let a request land while the one before it streams, and the position datapath
@@ -809,7 +809,7 @@ would save about 1,000 cells and add 62 cycles to a level-5 decode. ``LANES``
 stays at 8.
 
 The top holds about 45,000 to 48,000 cells. Its synthesis gives about 47,700
-(47,717 cells in ``top-signoff-16``, 44,628 of them logic cells). The top has
+(47,717 cells in ``top-signoff-17``, 44,628 of them logic cells). The top has
 15,955 scan flops of its own in the same run, most of them in storage that the
 function needs:
 
@@ -830,7 +830,7 @@ The slice is 116.64 x 112.86 um, with a core of 114.48 x 110.7 um
 (12,673 um2). The core is sized so that the synthesized cells and the eight
 banks fill 54% of it at the floorplan. The first synthesis gave 5,107 um2 of
 cells besides the banks (``slice-synth-1``), before the position datapath was
-rewritten. In the build of ``slice-signoff-14`` the synthesized cells take
+rewritten. In the build of ``slice-signoff-15`` the synthesized cells take
 5,020 um2 and the banks 1,873 um2 at the floorplan, 54.4% of the core. After
 routing the cells (6,309.6 um2) and the banks (1,872.6 um2) fill 64.6% of the
 core in the same run, or 65.3% with the 92 um2 of tap cells that the flow's
@@ -855,7 +855,7 @@ slice heights and the planned 32 um band, 257.72 um, rounded up to whole
 (79,784 um2). The top logic forms a cross: a vertical column 76.14 um wide (the
 width less two slice widths) and a horizontal band 32.13 um tall. The cross
 covers 27,128 um2 and holds the two block-buffer macros (5,586 um2). In
-``top-signoff-16`` the top's own cells take 10,080 um2, 46.8% of the 21,542 um2
+``top-signoff-17`` the top's own cells take 10,080 um2, 46.8% of the 21,542 um2
 beside the macros, and with the slices and macros the die is 85.8% full. The
 slices fill the four quadrants, mirrored so that every block and clock pin
 faces the column and every descriptor pin faces the outer end of the band:
@@ -900,8 +900,8 @@ slices' supply pins, and 1.0% inside a slice, since the two drops add. At the
 typical corner's 0.70 V that is 10.5 mV and 7.0 mV. The top takes the larger
 share because its mesh carries the current of all four slices and both macros
 across the die. The routed layouts drop 0.94% on VDD and 1.36% on VSS at the
-top (``top-signoff-16``) and 0.35% and 0.43% in the slice
-(``slice-signoff-14``), 1.29% and 1.79% in all. For IR analysis a 64x64 bank
+top (``top-signoff-17``) and 0.35% and 0.43% in the slice
+(``slice-signoff-15``), 1.29% and 1.79% in all. For IR analysis a 64x64 bank
 counts 1.2 mW and a 256x256 macro 4 mW.
 
 Clock tree
@@ -959,7 +959,7 @@ step before left:
 * On the routed database, the ECO below swaps the leaves at the ends.
 
 The flat clock report of the routed design (``runs/flat_clocks.txt``,
-``top-signoff-16`` with ``slice-signoff-14``) measures every flop and the 66
+``top-signoff-17`` with ``slice-signoff-15``) measures every flop and the 66
 SRAM clock pins, the banks' write clocks among them, and gives 540.6 ps of
 insertion on ``clk`` and 496.3 ps on ``clk_half`` at SS, and 94.0 ps of skew on
 ``clk`` at SS (62.1 ps at FF), from a block-buffer macro to a slice register,

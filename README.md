@@ -12,8 +12,8 @@ specification, the interface and the integration notes are in `doc/`, and
 
 ![kiamara_dmm after routing](runs/kiamara_dmm_route.png)
 
-The routed top level (run `top-route-9`, the routing of the layout that
-`top-signoff-16` judges, drawn by `make top-picture` with the supply mesh and
+The routed top level (run `top-route-10`, the routing of the layout that
+`top-signoff-17` judges, drawn by `make top-picture` with the supply mesh and
 the wires hidden): the four slices in the corners, the block-buffer macros in
 the north and south arms, and the top's cells in the cross between them.
 
@@ -21,62 +21,54 @@ the north and south arms, and the top's cells in the cross between them.
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specified
 uncertainty unless stated. "Run" names the record in `runs/`. The layout rows
-come from release 1.2, built with an empty `build/` (section Release 1.2
-below), whose sign-off runs are `slice-signoff-14` and `top-signoff-16`, with
-the project's own checks on the same databases. Release 1.1's layout figures
-are in `runs/signoff.csv`'s history and the runs record, and release 1.0's in
-its own section below.
+come from release 1.2, built with an empty `build/` by one whole
+`make signoff` (section Status), whose sign-off runs are `slice-signoff-15`
+and `top-signoff-17`, with the project's own checks on the same databases.
+Release 1.1's layout figures are in `runs/signoff.csv`'s history and the runs
+record, and release 1.0's in its own section below.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, sustained level 5 | 3.995 micro-vertices per cycle at least | 4.000 (bench `workload`, RTL) | `slice-signoff-1`, `top-signoff-0`, 294e092 |
-| bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-14`, `top-signoff-16` |
-| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-14`, `top-signoff-16` |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `top-signoff-16` |
+| bench runs on the RTL, both levels | all pass | slice 11 of 11, top 12 of 12 (with `cycle_exact`) | `slice-signoff-15`, `top-signoff-17` |
+| bench on the gate-level netlists | all pass | both levels: synthesized and routed netlists pass from three random starts and all ones | `slice-signoff-15`, `top-signoff-17` |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `top-signoff-17` |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30 with the slice-level bench (28 of 30 with the top-level bench alone), 20 of 20 in control | `signoff --only mutants`, bba9102 |
-| line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-14`; `top-signoff-16` |
-| setup slack, func, slice | at least 0 | +3.1 ps at SS, extracted | `slice-signoff-14` |
-| hold slack, slice, both modes, SS and FF | at least 0 | +10.6 ps (worst of both modes and corners) | `slice-signoff-14` |
-| setup / hold slack, top | at least 0 | setup +12.1 ps at SS; hold +2.0 ps at FF (worst of both modes); no pin over the slew limit; port skew 30.4 ps against 44.45 ps | `top-signoff-16` |
-| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 540.6 ps / 496.3 ps at most | `runs/flat_clocks.txt` (`top-signoff-16`, `slice-signoff-14`) |
-| skew across partitions and top | 100 ps at most | flat, routed, every flop and all 66 SRAM clock pins (the banks' write clocks included): 94.0 ps at SS, 62.1 ps at FF (release 1.1: 76.1 ps at SS without the write clocks; release 1.0: 138.1 ps, failed) | `runs/flat_clocks.txt` (`top-signoff-16`, `slice-signoff-14`) |
-| flat setup / hold, both modes, SS and FF | at least 0 | setup +3.1 ps (inside the slice copies, as in the slice's own run; top +12.1 ps), hold +2.0 ps (top); inside a slice copy hold +4.8 ps at FF | `runs/flat_timing.txt` (`top-signoff-16`, `slice-signoff-14`) |
-| SLVT share of all cells | 25% at most | 11.34% of the cells, 9.68% of the area (slice 14.79%, top 11 cells) | `runs/slvt_share.txt` (`top-signoff-16`, `slice-signoff-14`) |
-| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.35% VDD, 0.43% VSS; top 0.94% VDD, 1.36% VSS | `slice-signoff-14`; `top-signoff-16` |
-| power, workload | not specified | slice 28.3 mW at TT; top 147.5 mW with each slice's 28.3 mW | `slice-signoff-14`; `top-signoff-16` |
+| line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top 100% of lines, 99.33% of branches | `slice-signoff-15`; `top-signoff-17` |
+| setup slack, func, slice | at least 0 | +3.1 ps at SS, extracted | `slice-signoff-15` |
+| hold slack, slice, both modes, SS and FF | at least 0 | +10.6 ps (worst of both modes and corners) | `slice-signoff-15` |
+| setup / hold slack, top | at least 0 | setup +12.1 ps at SS; hold +2.0 ps at FF (worst of both modes); no pin over the slew limit; port skew 30.4 ps against 44.45 ps | `top-signoff-17` |
+| clock insertion, `clk` / `clk_half` | 600 ps / 700 ps at most | flat, routed, SS: 540.6 ps / 496.3 ps at most | `runs/flat_clocks.txt` (`top-signoff-17`, `slice-signoff-15`) |
+| skew across partitions and top | 100 ps at most | flat, routed, every flop and all 66 SRAM clock pins (the banks' write clocks included): 94.0 ps at SS, 62.1 ps at FF (release 1.1: 76.1 ps at SS without the write clocks; release 1.0: 138.1 ps, failed) | `runs/flat_clocks.txt` (`top-signoff-17`, `slice-signoff-15`) |
+| flat setup / hold, both modes, SS and FF | at least 0 | setup +3.1 ps (inside the slice copies, as in the slice's own run; top +12.1 ps), hold +2.0 ps (top); inside a slice copy hold +4.8 ps at FF | `runs/flat_timing.txt` (`top-signoff-17`, `slice-signoff-15`) |
+| SLVT share of all cells | 25% at most | 11.34% of the cells, 9.68% of the area (slice 14.79%, top 11 cells) | `runs/slvt_share.txt` (`top-signoff-17`, `slice-signoff-15`) |
+| static IR drop per rail | 2.5% in all (1.5% top, 1.0% slice) | slice 0.35% VDD, 0.43% VSS; top 0.94% VDD, 1.36% VSS | `slice-signoff-15`; `top-signoff-17` |
+| power, workload | not specified | slice 28.3 mW at TT; top 147.5 mW with each slice's 28.3 mW | `slice-signoff-15`; `top-signoff-17` |
 | dispatch to first block beat | 6 cycles at most | 4 (RTL assertion in every run) | bench, 623c8b0 |
 | edge vertex to neighbour's prediction | 4 cycles at most | 1 through the station plus 2 in the slice (RTL assertions) | bench, 623c8b0 |
-| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,628 (bar 72,000) | `slice-signoff-14`; `top-signoff-16` |
-| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-14`; `top-signoff-16` |
+| size, logic cells | 1.5 times the planned 48,000 at each level | slice 36,733 (bar 72,000); top 44,628 (bar 72,000) | `slice-signoff-15`; `top-signoff-17` |
+| die area | slice 13,200 um2, top 79,800 um2 at most | slice 13,164 um2, top 79,784 um2 | `slice-signoff-15`; `top-signoff-17` |
 
 Die outlines: the slice is 116.64 x 112.86 um (13,164 um2), with 6,310 um2 of
 cells and 1,873 um2 of banks (65.3% of the core with the tap cells,
-`slice-signoff-14`); the top is 309.42 x 257.85 um (79,784 um2) with the four
-slices in its corners and 10,080 um2 of its own cells (`top-signoff-16`, 85.8%
+`slice-signoff-15`); the top is 309.42 x 257.85 um (79,784 um2) with the four
+slices in its corners and 10,080 um2 of its own cells (`top-signoff-17`, 85.8%
 utilization with the slices and macros).
 
 ## Status
 
-Release 1.2 (section Release 1.2 below) is **not signed off** until one whole
-`make signoff` on its sources gives `SIGNOFF PASS` at both levels and every
-project check passes. Its layout was built with an empty `build/`, and the
-sign-off runs `slice-signoff-14` (28 checks) and `top-signoff-16` (29 checks)
-each give `SIGNOFF PASS`. Every project check passed on the same databases:
-the scan shift through the slice's 4 chains and all 20 of the top, the
+Release 1.2 (section Release 1.2 below) is **signed off**. One whole
+`make signoff` ran on its sources from an empty `build/` (commit 0af3b0a,
+whose build inputs are those of f31dbf4, 2026-12-25, 3 h 34 min) and ended
+without a failure: `slice-signoff-15` (28 checks) and `top-signoff-17`
+(29 checks) give `SIGNOFF PASS`, and every project check in it passed: the
+scan shift through the slice's 4 chains and all 20 of the top, the
 four-state reset check, flat timing in both modes at SS and FF, the flat
-clock report (now with the banks' write clocks), the worst slack from every
-reset register, and the SLVT share. `signoff run --release` passed at both
-levels (`slice-release-3`, 29 checks, and `top-release-3`, 30 checks), and
-`make handoff` built all 23 views and read each back.
+clock report with the banks' write clocks, the worst slack from every reset
+register, and the SLVT share. `signoff run --release` passed at both levels
+on the same databases (`slice-release-4`, 29 checks, and `top-release-4`,
+30 checks), and `make handoff` built all 23 views and read each back.
 `signoff/pending` is empty.
-
-Those runs did not come from one uninterrupted `make signoff`. The slice's
-stages ran first, then `make signoff` built the top and ran `top-signoff-15`,
-which failed one hold item in shift mode. The make was stopped there, the ECO
-stage was mended (3d2c778), `make top-layout` reran the ECO and finishing, and
-`make top-signoff` and the project's checks were run by hand on the result.
-Release 1.1 (section Release 1.1 below) was signed off by one uninterrupted
-`make signoff`, and its sources are those of commit 7479702.
 
 Closed:
 
@@ -117,11 +109,9 @@ Open:
   100 ps, from a block-buffer macro's clock pin to a slice register; release
   1.1 read 76.1 ps without the write clocks, and the write clocks are not at
   either end. Flat setup keeps +3.1 ps at SS, the slice's own worst path, and flat hold +2.0 ps at FF (`runs/flat_timing.txt`). The top's hold keeps +2.0 ps at FF
-  (`top-signoff-16`). A miss that a Vt swap cannot mend needs the top's layout
-  built again: from synthesis to GDS took about 2 h 15 min here (detailed routing
-  1 h 40 min at 14 threads, `top-route-9`).
-- `make signoff` has not run whole and without a stop on release 1.2's
-  sources (see above).
+  (`top-signoff-17`). A miss that a Vt swap cannot mend needs the top's layout
+  built again: from synthesis to GDS took 1 h 48 min here (detailed routing
+  1 h 19 min at 14 threads, `top-route-10`).
 - The comment on the slice's floorplan in its flow configuration still gives
   the synthesis area of an earlier slice (5,010 um2 of cells, 1,835 um2 of
   banks); the specification's Floorplan section has the current figures.
@@ -157,7 +147,7 @@ Known weaknesses:
   scratch copy of the bench and not kept, saw in the 12
   top-level runs each reachable column written at least 14 times.
 - Cell counts are well over the first estimates: about 37,000 logic cells per
-  slice and about 47,700 at the top (47,717 synthesized in `top-signoff-16`).
+  slice and about 47,700 at the top (47,717 synthesized in `top-signoff-17`).
   The specification's Size section gives the corrected plan and its reasons.
   No function was cut and nothing was added to reach a size.
 - The ECO times the functional mode with the scan inputs' shift budget added.
@@ -230,18 +220,17 @@ The flat clock report now also measures the 32 register-file write clock pins
 (`wclk`), which it had left out because they have no clock-to-output arc; it
 counts 66 SRAM clock pins.
 
-Release 1.2 is **not signed off** until one whole `make signoff` passes (section Status).
+Release 1.2 is **signed off** by one whole `make signoff` (section Status).
 
 | level | run | verdict |
 |---|---|---|
-| `dmm_slice` | `slice-signoff-14`, `slice-release-3` (`--release`) | SIGNOFF PASS, 28 and 29 checks |
-| `kiamara_dmm` | `top-signoff-15` | SIGNOFF FAIL: hold in shift mode at FF, -4.7 ps on `scan_in[19]`, mended by the ECO stage |
-| `kiamara_dmm` | `top-signoff-16`, `top-release-3` (`--release`, `runs/release12_signoff.txt`) | SIGNOFF PASS, 29 and 30 checks |
+| `dmm_slice` | `slice-signoff-15` (`make signoff`), `slice-release-4` (`--release`) | SIGNOFF PASS, 28 and 29 checks |
+| `kiamara_dmm` | `top-signoff-17` (`make signoff`), `top-release-4` (`--release`, `runs/release12_signoff.txt`) | SIGNOFF PASS, 29 and 30 checks |
 | project checks | scan shift (4 and 20 chains), four-state reset check, flat timing, flat clock report with the write clocks, reset slack, SLVT share | pass |
 | hand-off | `make handoff` | 23 of 23 views built and read back |
 
 The slice's RTL, constraints and flow files are those of release 1.1, and its
-layout repeated release 1.1's exactly (`slice-signoff-14`: the same recorded
+layout repeated release 1.1's exactly (`slice-signoff-15`: the same recorded
 layout figures as `slice-signoff-12`). The top was built again from synthesis
 with release 1.1's flow files and the ECO stage's shift budget (3d2c778).
 Release 1.2 is commit f31dbf4 (tagged `v1.2`). Its sources and flow files are
@@ -249,7 +238,7 @@ those of c1d9851, and f31dbf4 takes the flat timing's port budgets from
 sign-off's reference registers. The commits after it change documents and run
 records only.
 
-| figure | release 1.1 (`top-signoff-13`) | release 1.2 (`top-signoff-16`) |
+| figure | release 1.1 (`top-signoff-13`) | release 1.2 (`top-signoff-17`) |
 |---|---|---|
 | setup, func, SS | +8.9 ps | +12.1 ps |
 | hold, worst of both modes, FF | +1.8 ps | +2.0 ps |
