@@ -105,10 +105,11 @@ DR-21  high      A consumer whose forward level equals its own level     Held fo
                  can end its decode before its last forwarded vertices   only once every forwarded vertex is taken, and the            fails on a copy of the slice without the
                  arrive, and the late vertex is then taken by the next   specification now says so.                                    hold
                  consumer on that slice.
-DR-22  medium    The edge at which ``req_ready`` falls, and at which     Closed in the specification (Registers and resets).           ``+test=cycle_exact`` (the falling edge
-                 the table takes its reset values, after a reset is      Counted from the first edge that samples the reset low,       and a request taken at edge 4). Every run
-                 first sampled low is not given.                         ``req_ready`` falls at edge 4 of either reset and the         checks ``req_ready`` low after edge 4
-                                                                         table takes its reset values at edge 5.
+DR-22  medium    The edge at which ``req_ready`` falls, and at which     Closed in the specification (Registers and resets). Counted   ``+test=cycle_exact`` (the falling edge
+                 the table takes its reset values, after a reset is      from the first edge that samples the reset low,               and a request taken at edge 4). Every run
+                 first sampled low is not given.                         ``req_ready`` is low after edge 3 of a core reset and after   checks ``req_ready`` low after edge 3 of a
+                                                                         edge 4 of an AXI reset, and the table takes its reset values  core reset and after edge 4 of an AXI
+                                                                         at edge 5.                                                    reset
 DR-23  medium    An 890 ps input budget on ``rst_n`` cannot be met in    Both resets are asynchronous inputs into their                ``signoff run --early`` (constrained,
                  an 889 ps period.                                       synchronizers, bounded by ``set_max_delay`` with a written    exceptions) at both levels, in CI
                                                                          reason.
